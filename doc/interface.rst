@@ -1,0 +1,288 @@
+BCHD interface specification
+============================
+
+BCHD decodes the read path of a four-channel NAND controller. Each codeword arrives on the ingress as 133 words of
+32 bits with a 12-bit sector tag, is decoded by one of four engines, and leaves on the egress as 128 corrected data
+words, in arrival order, with its tag, error count and flags. This document gives what is seen at the ports of the
+block (``bchd``) and of the partition (``bchd_engine``), so that either can be verified from it alone. The plan
+(``doc/plan.rst``) explains how the design meets it.
+
+Code
+----
+
+The code is binary BCH over GF(2^13) with t = 12, shortened to 4,252 positions: 4,096 data bits followed by 156
+parity bits.
+
+=======================  ===========================================================================
+Item                     Value
+=======================  ===========================================================================
+Field                    GF(2^13), primitive polynomial p(x) = x^13 + x^4 + x^3 + x + 1, alpha a root
+Generator                g(x), the product of the minimal polynomials of alpha^1, alpha^3 ... alpha^23,
+                         degree 156
+Encoding                 systematic, c(x) = x^156 d(x) + (x^156 d(x) mod g(x))
+Shortened-code offset    3,939: positions 4,252 to 8,190 of the length-8,191 code are absent (zero)
+Stream order             stream bit k (0 to 4,251) is the coefficient of x^(4251-k)
+Word order               word w, bit b (31 is the most significant) carries stream bit 32w + 31 - b
+Data words               words 0 to 127; sector byte j is in word j/4, bits 31-8(j mod 4) down to 24-8(j mod 4)
+Parity words             words 128 to 132; word 132 holds x^27 to x^0 in bits 31:4
+Pad                      bits 3:0 of word 132 are sent as zero and ignored by the decoder
+=======================  ===========================================================================
+
+Decoding outcome
+~~~~~~~~~~~~~~~~
+
+The outcome of a sector depends only on the received word, not on which path decodes it. The syndromes are
+S_j = r(alpha^j) for j = 1 to 24. If all are zero the sector is clean. Otherwise the minimal error locator
+Lambda(x) of degree L is found from S_1 to S_24. If L is at most 12 and Lambda has exactly L roots alpha^-i with
+i in 0 to 4,251, the bits at those positions are flipped and the error count is L. In every other case the sector is
+uncorrectable, which includes a locator whose roots lie beyond the shortened code. Errors in parity positions count
+and are corrected in the decoder's view, although parity bits are not delivered.
+
+An uncorrectable sector is delivered with ``out_uncorrectable`` set and an error count of 15. Its data words are
+unspecified: the full path corrects words as it reads them out and learns that the sector is uncorrectable only after
+the last position, so some bits may already have been flipped. A consumer must not use them.
+
+Paths
+~~~~~
+
+The path decides only latency and rate. A clean sector takes the bypass. A sector goes to the solver when S_1 is not
+zero and the closed-form locator of degree 1 (when S_3 = S_1^3) or 2 (Lambda_1 = S_1, Lambda_2 = (S_3 + S_1^3)/S_1)
+satisfies Newton's identities for all of S_1 to S_24. Every other sector takes the full path of inversionless
+Berlekamp-Massey and the Chien search. The reference model (``model/bch.py``) implements the outcome and the path
+choice and writes the bench vectors into ``tests/cases/``.
+
+Block ports
+-----------
+
+All ports are synchronous to ``clk`` except the AXI4-Lite ports and ``irq``, which are synchronous to ``axi_clk``,
+and the two resets. ``axi_clk`` is ``clk`` divided by two outside the block, with its rising edge on every other
+rising edge of ``clk``.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ==================================================================================
+Port               Dir    Description
+=================  =====  ==================================================================================
+``clk``            in     core clock, 115 MHz (8.695 ns)
+``rst_n``          in     core reset, active low, asynchronous at the pin
+``axi_clk``        in     AXI4-Lite clock, 57.5 MHz, synchronous to ``clk``
+``axi_rst_n``      in     AXI4-Lite reset, active low, asynchronous at the pin
+``scan_en``        in     scan shift enable, 0 in functional mode
+``test_mode``      in     test mode, 0 in functional mode
+``scan_in[9:0]``   in     scan chain inputs: [2e+1:2e] engine e, [8] top ``clk`` chain, [9] top ``axi_clk`` chain
+``scan_out[9:0]``  out    scan chain outputs, numbered as ``scan_in``
+=================  =====  ==================================================================================
+
+Ingress
+~~~~~~~
+
+=================  =====  ==================================================================================
+Port               Dir    Description
+=================  =====  ==================================================================================
+``in_valid``       in     a word is offered
+``in_ready``       out    the word is accepted when ``in_valid`` and ``in_ready`` are both high at an edge
+``in_data[31:0]``  in     codeword word
+``in_tag[11:0]``   in     sector tag, sampled with the first word of a frame and ignored on the others
+``in_last``        in     last word of the frame
+=================  =====  ==================================================================================
+
+A frame is the sequence of accepted words up to and including one with ``in_last`` set. The first word accepted
+after a reset or after a word with ``in_last`` starts a frame. A frame of exactly 133 words is a codeword. A frame of
+any other length still yields exactly one sector, reported uncorrectable: a short frame is padded with zero words to
+133, and a long frame is cut after word 132 and its remaining words are accepted and dropped up to ``in_last``. While
+a short frame is padded, ``in_ready`` is low for one cycle per pad word.
+
+``in_ready`` is low while the core domain is in reset, and at the first word of a frame while no engine offers a free
+slot or 16 sectors are in flight. Otherwise words are accepted at one per cycle, with no pause between frames, since
+the 133-cycle rate leaves none. A sector is in flight from the acceptance of its first word until its last word is
+accepted on the egress.
+
+Egress
+~~~~~~
+
+=========================  =====  ==========================================================================
+Port                       Dir    Description
+=========================  =====  ==========================================================================
+``out_valid``              out    a word is offered
+``out_ready``              in     the word is taken when ``out_valid`` and ``out_ready`` are both high at an edge
+``out_data[31:0]``         out    corrected data word
+``out_tag[11:0]``          out    the sector's tag
+``out_first``              out    word 0 of a sector
+``out_last``               out    word 127 of a sector
+``out_uncorrectable``      out    the sector could not be corrected, or its frame was not 133 words
+``out_refresh``            out    the error count reached the refresh threshold
+``out_error_count[3:0]``   out    corrected bit errors, 0 to 12, or 15 for an uncorrectable sector
+=========================  =====  ==========================================================================
+
+Sectors leave in the order of their first ingress words, each as 128 words in index order. ``out_tag``,
+``out_uncorrectable``, ``out_refresh`` and ``out_error_count`` are constant over the 128 words. While ``out_valid``
+is high and ``out_ready`` low, every ``out_`` output holds its value. ``out_valid`` never falls without a transfer,
+except in a core reset.
+
+``out_refresh`` is set when the refresh threshold is not zero and the error count (15 for an uncorrectable sector) is
+at least the threshold. The threshold is read when the sector's status is written into the ring (see Status order
+below), so a change of ``REFRESH_THRESHOLD`` applies to sectors whose status arrives after it.
+
+A buffer manager must discard any unfinished sector when it sees ``out_first``. This is the only sign of a core reset
+in mid-sector at the egress: the unfinished sector's remaining words never come, and the next sector starts with
+``out_first``.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave has the usual AXI4-Lite ports, each prefixed ``s_axi_``: ``awvalid``, ``awready``, ``awaddr[7:0]``,
+``awprot[2:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
+``arvalid``, ``arready``, ``araddr[7:0]``, ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``,
+``rresp[1:0]``. ``awprot`` and ``arprot`` are ignored. The interrupt output ``irq`` is high while any enabled status
+bit is set.
+
+A write is accepted in the cycle in which ``awvalid`` and ``wvalid`` are both high: ``awready`` and ``wready`` are then
+high together for that one cycle. ``bvalid`` follows in the next cycle and no further write is accepted until the
+response is taken. A read is accepted when ``arvalid`` is high and no read response is waiting, and ``rvalid``
+follows in the next cycle with the value the register held at the acceptance edge. Every response is OKAY.
+Addresses are byte addresses, and bits 1:0 are ignored. A write takes effect only in the bytes whose ``wstrb`` bit is
+set. Reads of unmapped addresses return zero, and writes to them or to read-only registers have no effect.
+
+``awready``, ``wready`` and ``arready`` are low in every ``axi_clk`` cycle in which either domain is in reset. A
+response already waiting when a reset of the core domain alone begins is still delivered.
+
+Registers
+~~~~~~~~~
+
+==========  ===================  ======  =========  ================================================================
+Offset      Name                 Access  Reset      Contents
+==========  ===================  ======  =========  ================================================================
+0x00        ``ID``               RO      0x42434844 identification, "BCHD" in ASCII
+0x04        ``REFRESH_THRESHOLD``  RW    8          [3:0] refresh threshold; 0 disables ``out_refresh``
+0x08        ``IRQ_ENABLE``       RW      0          [2:0] enables of the status bits below
+0x0C        ``IRQ_STATUS``       W1C     0          [0] uncorrectable sector, [1] refresh sector, [2] malformed frame
+0x10+16e    ``SECTORS_e``        RO      0          sectors decoded by engine e (e = 0 to 3), 32 bits, wrapping
+0x14+16e    ``CORRECTED_e``      RO      0          bit errors corrected by engine e, 32 bits, wrapping
+0x18+16e    ``UNCORRECTABLE_e``  RO      0          uncorrectable sectors of engine e, 32 bits, wrapping
+==========  ===================  ======  =========  ================================================================
+
+``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` belong to the ``axi_clk`` domain and take their reset values in a reset of
+that domain. ``IRQ_STATUS`` and the counters belong to the core domain and are cleared only by a core reset.
+
+The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is taken
+by the ring (``stat_`` transfer below): ``SECTORS_e`` counts every record, ``CORRECTED_e`` adds the error count of a
+correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an uncorrectable record and
+bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the ingress ends a frame whose length is not
+133 words. A malformed frame sets bit 0 as well, when its record arrives.
+
+Writing 1 to a bit of ``IRQ_STATUS`` clears it. The clear reaches the core domain as a pulse of exactly one core
+cycle. When a bit is set and cleared in the same core cycle, the set wins. A clear has no effect while the
+``axi_clk`` domain is in reset, and a reset of that domain never clears a status bit.
+
+Conflicts at shared resources
+-----------------------------
+
+========================================  ======================================================================
+Requests that can meet                    Outcome
+========================================  ======================================================================
+Register read and write in one cycle,     The read returns the value from before the write.
+same register
+Set and clear of an ``IRQ_STATUS`` bit    The set wins, the bit stays 1.
+in one core cycle
+Counter update and read in one cycle      The read returns the value from before the update.
+Ring write port: tag at dispatch and up   The tag write goes first. Status writes are served round-robin over
+to four status records in one cycle       the engines; a waiting engine holds ``stat_valid``.
+Reorder bank write port: words of up to   Round-robin over the engines; a waiting engine holds ``dec_valid``.
+four engines for one bank                 The order of writes is free, every word is written once.
+Engine buffer read port: Chien stream     The Chien-paced stream of the full path is served first; the bypass
+and bypass or solver stream               and solver stream takes the remaining cycles.
+Egress reads of a slot and its refill     A slot is reused only after its last word has left the egress.
+========================================  ======================================================================
+
+Status order
+~~~~~~~~~~~~
+
+Data words and the status record of a sector reach the top by separate paths and in either order. A reorder slot is
+complete only when all 128 of its words have been written into the reorder buffer and its status has been written
+into the ring. The egress reads the ring entry of the head sector only after that, so a sector never leaves with the
+status of an earlier sector.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and is synchronized inside the block, in both assertion and release, to its
+own clock by two flip-flops. A domain is in reset from the second rising edge of its clock after its reset pin falls,
+until the second rising edge after the pin rises. The core reset then passes through a pipeline of two more stages to
+the engines, and the core domain counts as in reset until the last stage has released. Both clocks must run while a
+reset is asserted.
+
+A reset of the core domain alone discards every sector in flight, clears the counters, ``IRQ_STATUS``, the sequence
+number and the framing, and leaves the AXI4-Lite registers as they were. ``in_ready`` and ``out_valid`` are low
+while the core domain is in reset. The first word accepted afterwards starts a frame. If the neighbour was in
+mid-frame, the rest of that frame becomes a short frame and yields one uncorrectable sector. ``in_ready`` can rise in
+the first cycle after the core domain leaves reset, and a word offered then is accepted as word 0.
+
+A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
+any transfer in progress on the AXI4-Lite ports, and leaves traffic, counters and ``IRQ_STATUS`` untouched. ``irq``
+is low during it, since ``IRQ_ENABLE`` is zero. An access in the first ``axi_clk`` cycle after either domain leaves
+reset is accepted.
+
+Partition ports
+---------------
+
+``bchd_engine`` has one clock, ``clk``. Its ``rst_n`` is driven by a register of the top's reset pipeline, so it is
+synchronous to ``clk`` at the engine's pin. Every port is on the engine's south edge.
+
+=========================  =====  ==========================================================================
+Port                       Dir    Description
+=========================  =====  ==========================================================================
+``clk``                    in     core clock
+``rst_n``                  in     engine reset, active low
+``scan_en``, ``test_mode``  in    as at the top
+``scan_in[1:0]``           in     scan chain inputs
+``scan_out[1:0]``          out    scan chain outputs
+``cw_valid``               in     a codeword word is sent
+``cw_data[31:0]``          in     codeword word
+``cw_last``                in     word 132
+``cw_malformed``           in     with ``cw_last``: the frame was not 133 words
+``cw_slot[3:0]``           in     reorder slot of the codeword, constant over its 133 words
+``cw_free``                out    the engine accepts a whole codeword
+``cw_slots_free[2:0]``     out    free codeword buffer slots, 0 to 7
+``cw_full_queued[1:0]``    out    full-path sectors held beyond the syndrome stage, 0 to 3
+``dec_valid``              out    a corrected word is offered
+``dec_ready``              in     the word is taken when both are high at an edge
+``dec_data[31:0]``         out    corrected data word
+``dec_slot[3:0]``          out    the word's reorder slot
+``dec_index[6:0]``         out    the word's index in its sector, 0 to 127
+``stat_valid``             out    a sector status record is offered
+``stat_ready``             in     the record is taken when both are high at an edge
+``stat_slot[3:0]``         out    the record's reorder slot
+``stat_uncorrectable``     out    the sector is uncorrectable
+``stat_error_count[3:0]``  out    corrected bit errors, 0 to 12, or 15 when uncorrectable
+=========================  =====  ==========================================================================
+
+The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
+engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high; gaps between words
+are allowed, and no other codeword is sent to the engine in between. ``cw_free`` is a register output. It is high
+only while the engine has a free buffer slot, its syndrome stage is empty, its pipeline included, and no codeword is
+being received, and it is low while ``rst_n`` is low. It falls at the latest in the second cycle after the engine
+samples word 0, so the top needs no other interlock, since codewords are 133 words long.
+``cw_slots_free`` and ``cw_full_queued`` are register outputs that the distributor uses to choose an engine.
+
+Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. Words of different sectors may
+interleave, and the record may come before, among or after the sector's words. While ``dec_valid`` or ``stat_valid``
+is high and the matching ready is low, the interface holds its outputs. A malformed codeword is always reported
+uncorrectable with an error count of 15.
+
+A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low during the reset.
+
+Latency and rate
+----------------
+
+Clean-sector latency is measured at the engine's pins with the engine otherwise idle and ``dec_ready`` high. If the
+edge that samples the last ``cw_`` word (``cw_valid`` and ``cw_last``) is edge 0, and the first ``dec_`` word of that
+sector is taken at edge n, the latency is n cycles. It must be at most 8.
+
+A rate is the ingress interval per sector over a window that starts after the pipeline has filled, with ``in_valid``
+and ``out_ready`` held high, measured as the cycles between the first words of the first and last sectors of the
+window divided by the number of sectors between them. Every cycle with ``in_ready`` low counts. The workload run
+has half of its sectors on the full path, including a run of 32 full-path sectors followed by 32 clean ones, and must
+reach at most 133 cycles per sector. With every sector on the full path the rate times P/8 must be at most 150
+cycles, where P is the Chien width in bits per cycle (``CHIEN_BITS``, 8). The egress interval is reported as well but
+not held to a target, since it depends on where the window ends.
