@@ -1,0 +1,206 @@
+BCHD design plan
+================
+
+BCHD is the read-path ECC decoder of a four-channel NAND controller, built on IHP SG13G2 at 115 MHz. Codewords
+arrive as a 32-bit valid/ready stream with a 12-bit sector tag. A distributor steers each whole codeword to one of
+four identical engines (``bchd_engine``, hardened once and placed four times). An engine computes syndromes as the
+words arrive and stores the 128 data words in its codeword buffer. A clean sector leaves by a zero-syndrome bypass, a
+sector with one or two errors is corrected by a closed-form solver, and any other sector takes the full path of
+inversionless Berlekamp-Massey (BM) and a Chien search that corrects the words as they are read out. The engines
+write corrected words into a reorder buffer at the top, and sectors leave in arrival order on a 32-bit egress. An
+AXI4-Lite slave holds the refresh threshold, per-engine counts and the interrupt.
+
+What is seen at the ports is specified in ``doc/interface.rst``. This document explains how the design meets it and
+derives the main sizes and margins. The code and its decoding steps follow the reference thesis on BCH codecs for
+NAND flash controllers (Research and ASIC Implementation of the BCH Codec in a NAND Flash Controller): section 2.1.1
+for the systematic encoder and section 2.1.2 for the syndromes, the Berlekamp iteration and the Chien search. The
+simplified binary form of the inversionless BM that the engine uses is the usual derivation and is checked against
+plain BM by the reference model.
+
+Data flow
+---------
+
+A sector passes these units in order:
+
+=====================  ==================================================================================
+Unit                   Job
+=====================  ==================================================================================
+``bchd_ingress``       ``in_`` skid register and framing, padding of short frames, cutting of long ones
+``bchd_distributor``   sequence number and reorder slot, engine choice, tag write to the ring, broadcast
+``engine_input``       registers ``cw_`` words, allocates a buffer slot, writes the 128 data words
+``engine_syndrome``    S1, S3 ... S23 at 32 bits a cycle, two pipeline stages, zero test after the last word
+``engine_solver``      degree 1 or 2 locator from S1 and S3, checked by Newton's identities, roots over all
+                       4,252 positions
+``engine_bm``          inversionless BM, two cycles an iteration, 12 iterations
+``engine_chien``       ``CHIEN_BITS`` positions a cycle (8), in-line correction
+``engine_buffer``      two 512x32 banks, slot bookkeeping, arbitration of each bank's read port
+``engine_output``      one ``dec_`` word a cycle, correction mask applied, ``stat_`` record
+``bchd_crossbar``      ``dec_`` words of four engines into four reorder banks, round-robin per bank
+``bchd_ring``          ring macro, write arbitration (tag first, then status round-robin), counters
+``bchd_reorder``       slot-complete flags and the head sequence number
+``bchd_egress``        streams the head sector, prefetches the next, skid buffer for ``out_ready``
+``bchd_regs``          AXI4-Lite slave on ``axi_clk``, counters and interrupt status on ``clk``
+``bchd_reset``         one synchronizer per domain, pipelined core reset to the engines
+=====================  ==================================================================================
+
+Memories
+--------
+
+The memory release withdraws the 1024x32 two-port SRAM that the earlier architecture used once per engine and twice
+at the top. Every such buffer is rebanked onto a pair of 512x32 two-port macros with the same capacity and the same
+one-cycle read. Port A of every macro writes and port B reads. The BIST inputs are tied inactive, and A_DLY and B_DLY
+are tied to 1 as the datasheet requires. Each macro sits behind a wrapper (``sram_2p_512x32``, ``sram_2p_256x32``).
+
+==================  ===================================  ======  ==============================================
+Use                 Macro                                Count   Arrangement
+==================  ===================================  ======  ==============================================
+Codeword buffer     RM_IHPSG13_2P_512x32_c2_bm_bist      8       2 per engine, 7 slots of 128 words. Slots 0 to 3
+                                                                 in bank 0, 4 to 6 in bank 1, so the bank is slot
+                                                                 bit 2. The last quarter of bank 1 is unused.
+Reorder buffer      RM_IHPSG13_2P_512x32_c2_bm_bist      4       16 slots of 128 words, slot r in bank r mod 4 at
+                                                                 row r div 4
+Sector ring         RM_IHPSG13_2P_256x32_c2_bm_bist      1       tag, status and error count by sequence number
+==================  ===================================  ======  ==============================================
+
+At the slow corner a 512x32 read takes 6.56 to 6.70 ns from clock to data out (the macro's Liberty), about 7.0 ns
+with the 5% late derate. With 0.26 ns of uncertainty and a flip-flop's setup this leaves about 1.3 ns of the 8.695 ns
+period for wire and logic. Every read port is therefore captured in a register next to the macro, with at most one
+2:1 bank select ahead of it. The kit set-up script (``flow/kit/setup_platform.sh``) builds the run-time platform
+without the withdrawn macro, and a build that asks for it fails.
+
+Engine
+------
+
+Scheduling
+~~~~~~~~~~
+
+A sector holds its buffer slot from its first word until its last corrected word and its status record have been
+accepted. The engine keeps one syndrome result, one sector in BM, one locator waiting, one sector in the Chien
+search, one in the solver and a FIFO of clean slots. A codeword owns the syndrome stage from its first word until
+BM, the solver or the bypass takes its result, so ``cw_free`` is offered only with a free slot and an empty syndrome
+stage, pipeline included. All paths run at once, so a clean sector can leave while a full-path sector is still in the
+Chien search, and ``dec_`` words carry their slot and index so that sectors may interleave.
+
+Each bank's read port serves the Chien-paced stream first (one word every 32/P cycles) and the bypass and solver
+stream in the remaining cycles. The output port does the same.
+
+Chien width and rates
+~~~~~~~~~~~~~~~~~~~~~
+
+A full-path sector spends ceil(4,252/P) cycles in the Chien search, 532 at P = 8, and BM for the next sector
+overlaps it. Four engines then finish one full-path sector per 532/4 = 133 cycles, exactly the ingress word rate of
+133 words a sector. With half the sectors on the full path the average load is half of that, but the workload
+includes a run of 32 full-path sectors, which must keep pace on its own. Take P = 6: each engine gets 8 of the run,
+and the eighth finishes about 870 + 177 x 7 = 2,109 cycles after its dispatch. The reorder buffer's 16 slots allow
+16 x 133 = 2,128 cycles from dispatch to release, and the sector still needs its 128 egress cycles, so the ingress
+stalls. Random traffic already costs 134 to 136 cycles a sector at P = 5 and 147 at P = 4. P is therefore 8, the
+largest width the requirements accept, and the size is corrected to fit it rather than the other way round.
+
+With every sector on the full path the rate is 133 cycles at P = 8 in steady state, against a target of
+150 x 8/P = 150.
+
+Clean-sector latency
+~~~~~~~~~~~~~~~~~~~~
+
+The requirement is at most 8 cycles from the last ``cw_`` word at the engine's pins to the first ``dec_`` word. The
+budget is 1 cycle for the input register, 2 for the syndrome pipeline, 1 for the zero test, 1 for the output select
+and 1 for the output register, which leaves 2 cycles of margin. This holds only because word 0 of each sector is read
+into an output staging register while the sector is still arriving, with its bank select resolved then. The new bank
+select of the rebanked buffer sits in that early read and costs the clean path nothing.
+
+Top
+---
+
+The distributor assigns each sector a sequence number and the reorder slot (sequence mod 16), and picks, among the
+engines that offer ``cw_free``, the one with the least full-path work queued, then the one with the most free slots,
+with ties broken by a rotating priority. Breaking ties by the lowest index would queue two full-path sectors on
+engine 0 while engines 2 and 3 idle.
+
+A sector owns its reorder slot from dispatch until its last word leaves on ``out_``, so at most 16 sectors are in
+flight and no engine ever waits for reorder space. The egress needs 128 cycles of the 133 a sector allows, so it may
+lose at most 5 cycles per sector to sector changes. It prefetches the ring entry and the first word of the next
+sector while the current one streams.
+
+Data words and status reach the top by separate paths. The slot is complete only when all 128 words are in the
+reorder buffer and the status is in the ring, and the egress reads the ring entry only then. Four engines can finish
+in the same cycle as a tag write, so five writes can meet at the ring's single write port. The tag write goes first,
+because the ingress must not stall, and the status records follow round-robin.
+
+Clocks, resets and modes
+------------------------
+
+``axi_clk`` is ``clk`` divided by two outside the block, with its rising edge on every other rising edge of ``clk``.
+Paths between the clocks are timed as synchronous paths, with no synchronizer. The two clock pins are not aligned
+perfectly at the chip, so the constraints add an alignment tolerance of 0.25 ns to the setup and hold uncertainty
+between the clocks in both directions, and the integration notes require the chip to deliver ``axi_clk`` within
+0.25 ns of the ``clk`` edge at the pins at every corner.
+
+Both resets assert asynchronously at their pins, and each domain can be reset alone. An unsynchronized assertion
+would reach the other, running domain without a launch clock: the AXI4-Lite ready outputs could fall just before an
+``axi_clk`` edge that the master still sees high, or the core could see the clear toggle change in mid-cycle. Each
+reset is therefore synchronized in both assertion and release to its own clock, by two flip-flops whose first stage
+alone sees the raw reset. Every path from one domain's reset to the other domain then starts at a clock edge and is
+timed. The core reset passes two more pipeline stages on its way to the engines, and the core counts as in reset
+until the last stage has released.
+
+Interrupt status bits are set in the core domain, so that no one-cycle event is missed by the half-rate clock. A
+write-one-to-clear toggles a bit on ``axi_clk``, and the core turns the change into a pulse of exactly one core cycle
+against a history register. The pulse is blocked while the ``axi_clk`` domain is in reset, but the history keeps
+following the toggle, so a reset of that domain, which returns the toggle to zero, never clears a pending bit.
+
+Full scan and clock gating are used throughout. Clock gates (``sg13g2_slgcp_1``) sit behind the ``clock_gate``
+wrapper, and every unit gates the registers that hold their value most of the time. In ``shift`` mode ``scan_en``
+and ``test_mode`` are 1, both clocks run at 25 MHz, clock gates are open and the synchronized resets are held
+inactive. Chains never mix clock domains. Each engine has two chains and the top has one for each clock, ten in all.
+
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle with the long edge to the south. The four engines sit in a row along the north, with
+plain channels of at most 40 um between them, and their pins face the top logic below. Below them a logic channel
+runs the full width, and under it the five top macros stand in a row along the south edge, mirrored so that their
+pins face north into the channel. Ingress pins sit at the west end of the south edge beside the ring macro, egress
+pins in a gap between reorder banks 1 and 2, and ``clk`` and ``rst_n`` at the west end of that gap, clear of the
+macros. AXI4-Lite, the interrupt, ``axi_clk``, ``axi_rst_n`` and the test ports are on the west edge.
+
+Inside an engine the two macros stand face to face at the north end. Bank 0 is at the north edge with its pins down
+and bank 1 is mirrored below it with its pins up, so both read ports and both write ports meet in one memory band
+between them. A logic column of about 280 um east of the macros joins the band to the south region, where the
+syndrome, solver, BM and Chien units sit near the pins. The XOR-heavy syndrome and Chien units stay out of the band and
+the column, since the macros block Metal1 to Metal4 beside them.
+
+The first estimate, before synthesis, was an engine of 301,300 um2 of macros and about 330,000 um2 of cells, a core
+of 1.21 mm2 at 52% utilization (about 1,000 um by 1,210 um), and a die of about 4,120 by 1,650 um with a 410 um band
+for the top's logic channel and macro row. The outlines derived from the first synthesis are recorded in
+``runs/`` and replace these figures.
+
+Power grid
+----------
+
+The grid uses Metal5 and TopMetal1, and signals use Metal1 to Metal5. Metal1 and Metal5 both run horizontally in this
+kit, so a grid of Metal1 rails and Metal5 straps would join a rail only where a strap lies on it. Each engine
+therefore ties its Metal1 rails by via stacks to vertical TopMetal1 straps, which are its supply pins, and adds
+horizontal Metal5 straps across the macros' Metal4 supply pins that join the TopMetal1 straps. The top has the same
+three layers in its own area, and its TopMetal1 straps have the engines' pitch and offset and run over them, so each
+supply net of the block is one piece without TopMetal2, which belongs to the chip. IR drop is analysed with sources
+where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch stated in the integration notes.
+The 3% static drop per rail is split evenly, 1.5% to each level, since the drops add.
+
+Budgets
+-------
+
+==========================  ===================  ===================  =========================================
+Item                        Engine               Top                  Whole block
+==========================  ===================  ===================  =========================================
+Placed cells, estimate      17,500               12,000               82,000
+Static IR drop              1.5%                 1.5%                 3% per rail
+Utilization                 52%                  follows the engines
+Setup, slow corner          0 ns slack with 0.26 ns uncertainty and 5% OCV, at both levels and flat
+Hold                        0 ns slack with 0.05 ns uncertainty at every corner
+==========================  ===================  ===================  =========================================
+
+Port budgets at the top are the neighbours': 3.9 ns on the ingress (an adjacent flash interface), 4.35 ns on the
+egress (a buffer manager farther away) and 7.0 ns on the AXI4-Lite ports and ``irq`` on ``axi_clk``, each applied in
+both directions since the ready signals belong to the same neighbour, and counted from the mean clock arrival at the
+registers. The engine's pins get 3.5 ns each way, its share of a cycle that crosses the top's channel, and every
+engine pin is registered on the engine's side except the ready inputs.
