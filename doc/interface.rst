@@ -49,7 +49,8 @@ The path decides only latency and rate. A clean sector takes the bypass. A secto
 zero and the closed-form locator of degree 1 (when S_3 = S_1^3) or 2 (Lambda_1 = S_1, Lambda_2 = (S_3 + S_1^3)/S_1)
 satisfies Newton's identities for all of S_1 to S_24. Every other sector takes the full path of inversionless
 Berlekamp-Massey and the Chien search. The reference model (``model/bch.py``) implements the outcome and the path
-choice and writes the bench vectors into ``tests/cases/``.
+choice and writes the bench vectors into ``tests/cases/``. The record layout is given at the head of
+``model/make_cases.py``. Some vectors carry non-zero pad bits, which the decoder must ignore.
 
 Block ports
 -----------
