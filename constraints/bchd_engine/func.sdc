@@ -1,0 +1,7 @@
+# BCHD decoder engine, functional mode
+
+# Scan is off in functional use, so the scan muxes and the clock gates' test enables stay inactive
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] flow.sdc]
