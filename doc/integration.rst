@@ -44,6 +44,8 @@ AXI4-Lite, ``irq``, ``axi_clk``,    west            from south to north in port-
 ``axi_rst_n``, test ports
 ==================================  ==============  =======================================================
 
+The bits of a bus are placed in ascending order, bit 0 westmost on the south edge and southmost on the west edge.
+
 The port budgets are 3.9 ns on the ingress, 4.35 ns on the egress and 7.0 ns on the AXI4-Lite ports and ``irq``,
 input and output alike, counted from the mean clock arrival at the block's registers.
 

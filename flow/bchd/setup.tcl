@@ -1,0 +1,37 @@
+# bchd settings, by stage
+
+set design bchd
+set netlist [env_or NETLIST build/bchd/synth/synth.v]
+set sdc [env_or SDC constraints/bchd/flow.sdc]
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partition bchd_engine
+set abstracts [list [env_or ENGINE_LEF build/bchd_engine/bchd_engine.lef]]
+
+# Floorplan
+set core_margin {4.8 3.78}
+set macro_halo 15.0
+set ingress_gap 120.0
+set macro_spacing 30.0
+set egress_gap_min 150.0
+set logic_channel_min 100.0
+
+# Pins in port-list order, west to east on the south edge and south to north on the
+# west edge. Ingress sits west of the ring, clk, rst_n and egress in the gap between
+# reorder banks 1 and 2, the rest on the west edge beside the logic channel.
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set ingress_pins {in_*}
+set egress_pins {clk rst_n out_*}
+set west_pins {axi_clk axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out*}
+
+# Scan, ten chains at the pins, eight of them through the engines
+set scan_chains 10
+set scan_chains_inside 8
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set supply_pin_layer TopMetal1
+
+# Placement
+set place_density 0.6
+set timing_driven 1

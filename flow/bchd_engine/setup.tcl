@@ -1,0 +1,41 @@
+# bchd_engine settings, by stage
+
+set design bchd_engine
+set netlist [env_or NETLIST build/bchd_engine/synth/synth.v]
+set sdc [env_or SDC constraints/bchd_engine/flow.sdc]
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set abstracts {}
+
+# Floorplan
+set utilization 0.52
+set core_margin {4.8 3.78}
+set macro_halo 15.0
+set band_height 90.0
+set column_width 280.0
+set south_min 200.0
+set xor_units {u_syndrome* u_chien*}
+set xor_density 0.5
+
+# Pins, all on the south edge, west to east, each group in port-list order. The scan
+# pins take the west end, nearest the top's scan pins on its west edge, and clk and
+# rst_n sit in the middle between the cw_ and dec_ groups, under the tree's root.
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_groups {
+  {south 0.03 0.08 {scan_* test_mode}}
+  {south 0.10 0.44 {cw_*}}
+  {south 0.48 0.50 {clk rst_n}}
+  {south 0.54 0.96 {dec_* stat_*}}
+}
+
+# Scan, two chains of their own
+set scan_chains 2
+set scan_chains_inside 0
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set supply_pin_layer TopMetal1
+
+# Placement
+set place_density 0.65
+set timing_driven 1

@@ -1,0 +1,35 @@
+# Runs one stage of one level: LEVEL, STAGE and BUILD_DIR come from make
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/lib/grid.tcl
+source $flow_dir/lib/plan.tcl
+source $flow_dir/lib/checks.tcl
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set build_dir $::env(BUILD_DIR)
+set platform_dir [env_or PLATFORM_DIR build/platform/ihp-sg13g2]
+set corner slow_1p08V_125C
+source $flow_dir/$level/setup.tcl
+set_thread_count [env_or THREADS 4]
+
+set stages {floorplan scan grid place clock eco}
+set index [lsearch -exact $stages $stage]
+if {$index < 0} {
+  fail "unknown stage $stage"
+}
+if {$index == 0} {
+  read_physical
+} else {
+  read_db [stage_path [lindex $stages [expr {$index - 1}]]]
+}
+read_libraries
+
+set script $flow_dir/$level/$stage.tcl
+if {![file exists $script]} {
+  set script $flow_dir/lib/$stage.tcl
+}
+source $script
+
+write_db [stage_path $stage]

@@ -1,0 +1,394 @@
+# Floorplan and scan check of a placed level, run by openroad with LEVEL, BUILD_DIR, PLATFORM_DIR and NETLIST set
+
+set failures 0
+
+proc result {ok item detail} {
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file exists $path]} {
+    stop "missing file $path"
+  }
+  return $path
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+foreach name {LEVEL BUILD_DIR PLATFORM_DIR NETLIST} {
+  if {![info exists ::env($name)]} {
+    stop "$name is not set"
+  }
+}
+set level $::env(LEVEL)
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/lib/flow.tcl
+source $root/flow/lib/grid.tcl
+source $root/flow/lib/plan.tcl
+source [need_file $root/flow/$level/setup.tcl]
+set netlist [need_file $::env(NETLIST)]
+set floorplan_odb [need_file [file join $::env(BUILD_DIR) floorplan.odb]]
+set place_odb [need_file [file join $::env(BUILD_DIR) place.odb]]
+
+read_db $place_odb
+read_liberty [need_file [file join $::env(PLATFORM_DIR) lib sg13g2_stdcell_slow_1p08V_125C.lib]]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Ports of the module header in order, buses from bit 0
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+if {![regexp -indices "module\\s+\\\\?$design\\s*\\((\[^;\]*)\\);" $text -> header_range]} {
+  stop "module $design not found in $netlist"
+}
+set header [string range $text {*}$header_range]
+set text [string range $text [lindex $header_range 1] [string first endmodule $text [lindex $header_range 1]]]
+set ports {}
+foreach name [split [regsub -all {[\s\\]} $header ""] ,] {
+  if {[regexp "(?:input|output)\\s+\\\[(\\d+):(\\d+)\\\]\\s+$name\\s*;" $text -> msb lsb]} {
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      lappend ports "$name\[$bit\]"
+    }
+  } else {
+    lappend ports $name
+  }
+}
+
+# Settings
+if {$level eq "bchd_engine"} {
+  result [expr {$utilization == 0.52}] settings/utilization "target $utilization"
+  result [expr {$scan_chains == 2 && $scan_chains_inside == 0}] settings/scan_chains \
+    "$scan_chains chains, $scan_chains_inside through partitions"
+} else {
+  result [expr {$scan_chains == 10 && $scan_chains_inside == 8}] settings/scan_chains \
+    "$scan_chains chains, $scan_chains_inside through partitions"
+}
+set metals {Metal1 Metal2 Metal3 Metal4 Metal5}
+lassign $signal_layers bottom top
+result [expr {[lsearch $metals $bottom] >= 0 && $top eq "Metal5"}] settings/signal_layers "$bottom to $top"
+result [expr {$supply_pin_layer eq "TopMetal1" && $strap_layer eq "TopMetal1"}] settings/supply_layer \
+  "pins on $supply_pin_layer, straps on $strap_layer"
+result [expr {$macro_halo > 0}] settings/halo "$macro_halo um"
+
+# Utilization of the synthesized netlist in the final outline
+if {$level eq "bchd_engine"} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_odb
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set area 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set floorplan_core [$floorplan_block getCoreArea]
+  set core_area [expr {[microns [$floorplan_core dx]] * [microns [$floorplan_core dy]]}]
+  set used [expr {$area / $core_area}]
+  result [expr {abs($used - 0.52) <= 0.02}] utilization \
+    [format "%.1f%% of %.0f um2 with the synthesized netlist (52 +-2)" [expr {100 * $used}] $core_area]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "INFO utilization after scan and placement: %.1f%%" [expr {100 * $area / $core_area}]]
+}
+
+# Halos, and no row under a macro or its halo
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    result 0 halo/[$inst getName] "no halo"
+    continue
+  }
+  set width [microns [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [$halo xMin]}]
+  set y0 [expr {[$box yMin] - [$halo yMin]}]
+  set x1 [expr {[$box xMax] + [$halo xMax]}]
+  set y1 [expr {[$box yMax] + [$halo yMax]}]
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+      incr rows_inside
+    }
+  }
+  result [expr {$width >= $macro_halo && $rows_inside == 0}] halo/[$inst getName] \
+    "$width um, $rows_inside rows inside"
+}
+
+# Pins: side and position along it, by port name
+set pin_side [dict create]
+set pin_at [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set sig [[$bterm getNet] getSigType]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$sig in {POWER GROUND}} {
+        if {$layer ne "TopMetal1"} {
+          result 0 supply_pins/$name "a pin on $layer"
+        }
+        continue
+      }
+      if {[lsearch $metals $layer] < 0} {
+        result 0 signal_pins/$name "a pin on $layer"
+      }
+      if {[$box yMin] == [$die yMin]} {
+        dict set pin_side $name south
+        dict set pin_at $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      } elseif {[$box yMax] == [$die yMax]} {
+        dict set pin_side $name north
+        dict set pin_at $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      } elseif {[$box xMin] == [$die xMin]} {
+        dict set pin_side $name west
+        dict set pin_at $name [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box xMax] == [$die xMax]} {
+        dict set pin_side $name east
+        dict set pin_at $name [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  result [expr {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0}] supply_pins/$name "pins on TopMetal1"
+}
+
+proc group {patterns} {
+  set found {}
+  foreach port $::ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A group lies on one side, in port-list order along the edge, and between two bounds
+proc check_group {item names side direction low high} {
+  if {[llength $names] == 0} {
+    result 0 pins/$item "no port matches"
+    return
+  }
+  set previous ""
+  set ok 1
+  set detail "[llength $names] pins on the $side edge"
+  foreach name $names {
+    if {![dict exists $::pin_side $name] || [dict get $::pin_side $name] ne $side} {
+      set ok 0
+      set detail "$name is not on the $side edge"
+      break
+    }
+    set at [dict get $::pin_at $name]
+    if {$at < $low || $at > $high} {
+      set ok 0
+      set detail [format "%s at %.2f is outside %.2f to %.2f" $name $at $low $high]
+      break
+    }
+    if {$previous ne "" && ($direction * ($at - $previous) <= 0)} {
+      set ok 0
+      set detail "$name is out of port-list order"
+      break
+    }
+    set previous $at
+  }
+  result $ok pins/$item $detail
+}
+
+proc span {names} {
+  set positions [lmap name $names {dict get $::pin_at $name}]
+  return [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
+}
+
+proc by_master {master} {
+  set found {}
+  foreach inst $::macros {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Side of a macro that its signal pins face, from the placed pin shapes
+proc pin_face {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + [$pin_box yCenter]}]
+    incr count
+  }
+  if {$count == 0} {
+    return none
+  }
+  set mean [expr {$sum / $count}]
+  if {$mean < [$box yMin] + 0.1 * [$box getDY]} {
+    return south
+  }
+  if {$mean > [$box yMax] - 0.1 * [$box getDY]} {
+    return north
+  }
+  return middle
+}
+
+set die_x0 [microns [$die xMin]]
+set die_x1 [microns [$die xMax]]
+set die_y0 [microns [$die yMin]]
+set die_y1 [microns [$die yMax]]
+set unplaced {}
+foreach port $ports {
+  if {![dict exists $pin_side $port]} {
+    lappend unplaced $port
+  }
+}
+result [expr {[llength $unplaced] == 0}] pins/placed "[llength $ports] ports, unplaced: [lrange $unplaced 0 9]"
+
+if {$level eq "bchd_engine"} {
+  set scan [group {scan_* test_mode}]
+  set cw [group {cw_*}]
+  set clock [group {clk rst_n}]
+  set out [group {dec_* stat_*}]
+  check_group scan $scan south 1 $die_x0 $die_x1
+  check_group cw $cw south 1 $die_x0 $die_x1
+  check_group clock $clock south 1 $die_x0 $die_x1
+  check_group dec_stat $out south 1 $die_x0 $die_x1
+  if {[llength $scan] && [llength $cw] && [llength $clock] && [llength $out]} {
+    result [expr {[lindex [span $scan] 1] < [lindex [span $cw] 0] && [lindex [span $cw] 1] < [lindex [span $clock] 0] &&
+                  [lindex [span $clock] 1] < [lindex [span $out] 0]}] pins/sides \
+      "scan, then cw_, then clk and rst_n, then dec_ and stat_, west to east"
+  }
+
+  # Banks face to face at the north end, bank 0 at the edge with its pins down
+  set banks [by_master RM_IHPSG13_2P_512x32_c2_bm_bist]
+  if {[llength $banks] != 2} {
+    result 0 macros/banks "[llength $banks] banks"
+  } else {
+    lassign $banks bank0 bank1
+    set box0 [$bank0 getBBox]
+    set box1 [$bank1 getBBox]
+    result [expr {[pin_face $bank0] eq "south" && [pin_face $bank1] eq "north"}] macros/faces \
+      "bank 0 [$bank0 getOrient] pins [pin_face $bank0], bank 1 [$bank1 getOrient] pins [pin_face $bank1]"
+    result [expr {[$box1 yMax] < [$box0 yMin] && [$core yMax] - [$box0 yMax] < [ord::microns_to_dbu 4]}] \
+      macros/stack [format "bank 0 %.2f um below the core top, band %.2f um" \
+      [microns [expr {[$core yMax] - [$box0 yMax]}]] [microns [expr {[$box0 yMin] - [$box1 yMax]}]]]
+    set column [microns [expr {[$core xMax] - [tcl::mathfunc::max [$box0 xMax] [$box1 xMax]]}]]
+    result [expr {$column >= 250}] macros/column [format "%.2f um east of the banks" $column]
+  }
+} else {
+  set engines [by_master $partition]
+  set banks [by_master RM_IHPSG13_2P_512x32_c2_bm_bist]
+  set rings [by_master RM_IHPSG13_2P_256x32_c2_bm_bist]
+  if {[llength $engines] != 4 || [llength $banks] != 4 || [llength $rings] != 1} {
+    result 0 macros/count "[llength $engines] engines, [llength $banks] banks, [llength $rings] rings"
+  } else {
+    # Engines in a row along the north, pins south, channels of at most 40 um
+    set ok 1
+    set detail ""
+    set previous ""
+    foreach engine $engines {
+      set box [$engine getBBox]
+      if {[pin_face $engine] ne "south" || [$core yMax] - [$box yMax] > [ord::microns_to_dbu 4]} {
+        set ok 0
+        append detail "[$engine getName] pins [pin_face $engine]; "
+      }
+      if {$previous ne ""} {
+        set gap [microns [expr {[$box xMin] - [$previous xMax]}]]
+        if {$gap <= 0 || $gap > 40} {
+          set ok 0
+        }
+        append detail [format "channel %.2f um; " $gap]
+      }
+      set previous $box
+    }
+    result $ok macros/engines $detail
+
+    # Ring and banks in a row along the south, pins north, in order west to east
+    set row [concat $rings $banks]
+    set ok 1
+    set detail ""
+    set previous ""
+    foreach macro $row {
+      set box [$macro getBBox]
+      if {[pin_face $macro] ne "north" || [$box yMin] != [$core yMin]} {
+        set ok 0
+        append detail "[$macro getName] pins [pin_face $macro]; "
+      }
+      if {$previous ne "" && [$box xMin] <= [$previous xMax]} {
+        set ok 0
+        append detail "[$macro getName] out of order; "
+      }
+      set previous $box
+    }
+    result $ok macros/south_row "ring, banks 0 to 3 west to east, pins north $detail"
+
+    set ring_x0 [microns [[[lindex $rings 0] getBBox] xMin]]
+    set gap_x0 [microns [[[lindex $banks 1] getBBox] xMax]]
+    set gap_x1 [microns [[[lindex $banks 2] getBBox] xMin]]
+    set channel_y0 [microns [[[lindex $banks 0] getBBox] yMax]]
+    set channel_y1 [microns [[[lindex $engines 0] getBBox] yMin]]
+    set egress [group {out_*}]
+    set clock [group {clk rst_n}]
+    check_group ingress [group {in_*}] south 1 $die_x0 $ring_x0
+    check_group egress $egress south 1 $gap_x0 $gap_x1
+    check_group clock $clock south 1 $gap_x0 $gap_x1
+    if {[llength $egress] && [llength $clock]} {
+      result [expr {[lindex [span $clock] 1] < [lindex [span $egress] 0]}] pins/clock_at_gap_west \
+        "clk and rst_n west of the egress pins"
+    }
+    check_group axi_clock [group {axi_clk axi_rst_n}] west 1 $channel_y0 $channel_y1
+    check_group axi [group {s_axi_*}] west 1 $channel_y0 $channel_y1
+    check_group irq [group {irq}] west 1 $channel_y0 $channel_y1
+    check_group test [group {scan_en test_mode scan_in* scan_out*}] west 1 $channel_y0 $channel_y1
+  }
+}
+
+# Scan: every flop of the level has a scan cell
+set plain 0
+set flops 0
+foreach cell [all_registers -edge_triggered -cells] {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {$lib_cell eq "" || [get_property $lib_cell is_memory]} {
+    continue
+  }
+  incr flops
+  if {[sta::LibertyCell_test_cell $lib_cell] eq "NULL"} {
+    incr plain
+  }
+}
+result [expr {$flops > 0 && $plain == 0}] scan/swapped "$flops flops, $plain without scan"
+
+if {$failures > 0} {
+  puts "check_floorplan $level: $failures failed"
+  exit 1
+}
+puts "check_floorplan $level: all passed"
