@@ -262,16 +262,26 @@ The ``cw_`` interface has no ready. The top starts a codeword on an engine only 
 engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high; gaps between words
 are allowed, and no other codeword is sent to the engine in between. ``cw_free`` is a register output. It is high
 only while the engine has a free buffer slot, its syndrome stage is empty, its pipeline included, and no codeword is
-being received, and it is low while ``rst_n`` is low. It falls at the latest in the second cycle after the engine
-samples word 0, so the top needs no other interlock, since codewords are 133 words long.
-``cw_slots_free`` and ``cw_full_queued`` are register outputs that the distributor uses to choose an engine.
+being received. It is low from the first rising edge of ``clk`` that samples ``rst_n`` low until ``rst_n`` is
+sampled high. It falls at the latest in the second cycle after the engine samples word 0, so the top needs no other
+interlock, since codewords are 133 words long. ``cw_data``, ``cw_last`` and ``cw_slot`` are ignored while ``cw_valid``
+is low, and ``cw_malformed`` is ignored unless ``cw_valid`` and ``cw_last`` are both high.
+
+``cw_slots_free`` and ``cw_full_queued`` are register outputs that the distributor uses only to choose among engines
+that offer ``cw_free``, so their exact timing does not affect correctness. A sector is counted as using a slot from
+at most 3 cycles after its word 0 until at most 4 cycles after its last ``dec_`` or ``stat_`` transfer, and as queued
+on the full path from at most 40 cycles after its last word until its Chien search ends. An empty engine shows 7
+free slots.
 
 Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. Words of different sectors may
-interleave, and the record may come before, among or after the sector's words. While ``dec_valid`` or ``stat_valid``
+interleave, and the record may come before, among or after the sector's words. The paths run at once: a clean or
+solver sector whose last word arrives while a full-path sector is in the Chien search, with the engine's output
+otherwise free, leaves before that full-path sector's last word. While ``dec_valid`` or ``stat_valid``
 is high and the matching ready is low, the interface holds its outputs. A malformed codeword is always reported
 uncorrectable with an error count of 15.
 
-A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low during the reset.
+A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low from the first
+rising edge that samples ``rst_n`` low until ``rst_n`` is sampled high.
 
 Latency and rate
 ----------------
