@@ -84,7 +84,7 @@ Port               Dir    Description
 ``in_valid``       in     a word is offered
 ``in_ready``       out    the word is accepted when ``in_valid`` and ``in_ready`` are both high at an edge
 ``in_data[31:0]``  in     codeword word
-``in_tag[11:0]``   in     sector tag, sampled with the first word of a frame and ignored on the others
+``in_tag[11:0]``   in     sector tag, sampled with the first word of a frame; held constant over the frame
 ``in_last``        in     last word of the frame
 =================  =====  ==================================================================================
 
@@ -97,7 +97,7 @@ a short frame is padded, ``in_ready`` is low for one cycle per pad word.
 ``in_ready`` is low while the core domain is in reset, and at the first word of a frame while no engine offers a free
 slot or 16 sectors are in flight. Otherwise words are accepted at one per cycle, with no pause between frames, since
 the 133-cycle rate leaves none. A sector is in flight from the acceptance of its first word until its last word is
-accepted on the egress.
+accepted on the egress, and its reorder slot can take a new first word at most two cycles after that.
 
 Egress
 ~~~~~~
@@ -123,7 +123,8 @@ except in a core reset.
 
 ``out_refresh`` is set when the refresh threshold is not zero and the error count (15 for an uncorrectable sector) is
 at least the threshold. The threshold is read when the sector's status is written into the ring (see Status order
-below), so a change of ``REFRESH_THRESHOLD`` applies to sectors whose status arrives after it.
+below). This one value decides both ``out_refresh`` and ``IRQ_STATUS`` bit 1, and a change of
+``REFRESH_THRESHOLD``, or a reset of the ``axi_clk`` domain, applies to sectors whose status is written after it.
 
 A buffer manager must discard any unfinished sector when it sees ``out_first``. This is the only sign of a core reset
 in mid-sector at the egress: the unfinished sector's remaining words never come, and the next sector starts with
@@ -145,7 +146,8 @@ follows in the next cycle with the value the register held at the acceptance edg
 Addresses are byte addresses, and bits 1:0 are ignored. A write takes effect only in the bytes whose ``wstrb`` bit is
 set. Reads of unmapped addresses return zero, and writes to them or to read-only registers have no effect.
 
-``awready``, ``wready`` and ``arready`` are low in every ``axi_clk`` cycle in which either domain is in reset. A
+``awready``, ``wready`` and ``arready`` are low at every ``axi_clk`` edge that ends a cycle during any part of which
+either domain was in reset. A
 response already waiting when a reset of the core domain alone begins is still delivered.
 
 Registers
@@ -166,8 +168,8 @@ Offset      Name                 Access  Reset      Contents
 ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` belong to the ``axi_clk`` domain and take their reset values in a reset of
 that domain. ``IRQ_STATUS`` and the counters belong to the core domain and are cleared only by a core reset.
 
-The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is taken
-by the ring (``stat_`` transfer below): ``SECTORS_e`` counts every record, ``CORRECTED_e`` adds the error count of a
+The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is
+written into the ring, at least four cycles after its ``stat_`` transfer: ``SECTORS_e`` counts every record, ``CORRECTED_e`` adds the error count of a
 correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an uncorrectable record and
 bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the ingress ends a frame whose length is not
 133 words. A malformed frame sets bit 0 as well, when its record arrives.
@@ -200,9 +202,10 @@ Status order
 ~~~~~~~~~~~~
 
 Data words and the status record of a sector reach the top by separate paths and in either order. A reorder slot is
-complete only when all 128 of its words have been written into the reorder buffer and its status has been written
-into the ring. The egress reads the ring entry of the head sector only after that, so a sector never leaves with the
-status of an earlier sector.
+complete from the clock edge at which the macros take the last of its 128 word writes and its status write. The
+egress reads the ring entry of the head sector at a later edge, with no bypass of a write in progress, so a sector
+never leaves with the status of an earlier sector. A status record is written to the ring entry of the sector in
+flight whose reorder slot equals ``stat_slot``.
 
 Resets
 ------
@@ -210,13 +213,15 @@ Resets
 Each reset is asynchronous at its pin and is synchronized inside the block, in both assertion and release, to its
 own clock by two flip-flops. A domain is in reset from the second rising edge of its clock after its reset pin falls,
 until the second rising edge after the pin rises. The core reset then passes through a pipeline of two more stages to
-the engines, and the core domain counts as in reset until the last stage has released. Both clocks must run while a
+the engines: the engines' ``rst_n`` falls with the synchronized core reset and rises two ``clk`` cycles after
+it. The core domain counts as in reset until the last stage has released. Both clocks must run while a
 reset is asserted.
 
 A reset of the core domain alone discards every sector in flight, clears the counters, ``IRQ_STATUS``, the sequence
 number and the framing, and leaves the AXI4-Lite registers as they were. ``in_ready`` and ``out_valid`` are low
 while the core domain is in reset. The first word accepted afterwards starts a frame. If the neighbour was in
-mid-frame, the rest of that frame becomes a short frame and yields one uncorrectable sector. ``in_ready`` can rise in
+mid-frame, the rest of that frame becomes a new frame with the same tag and yields one uncorrectable sector,
+unless the interrupted frame was longer than 133 words and its rest happens to be exactly 133 words long. ``in_ready`` can rise in
 the first cycle after the core domain leaves reset, and a word offered then is accepted as word 0.
 
 A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
@@ -264,8 +269,12 @@ are allowed, and no other codeword is sent to the engine in between. ``cw_free``
 only while the engine has a free buffer slot, its syndrome stage is empty, its pipeline included, and no codeword is
 being received. It is low from the first rising edge of ``clk`` that samples ``rst_n`` low until ``rst_n`` is
 sampled high. It falls at the latest in the second cycle after the engine samples word 0, so the top needs no other
-interlock, since codewords are 133 words long. ``cw_data``, ``cw_last`` and ``cw_slot`` are ignored while ``cw_valid``
-is low, and ``cw_malformed`` is ignored unless ``cw_valid`` and ``cw_last`` are both high.
+interlock, since codewords are 133 words long. After a core reset the top may start a codeword on an engine that has
+had none since the reset without sampling ``cw_free``. Its first word then reaches the engine no earlier than the
+fourth rising edge after ``rst_n`` rises, and ``cw_free`` must be high by then.
+
+``cw_data``, ``cw_last`` and ``cw_slot`` are ignored while ``cw_valid`` is low, and ``cw_malformed`` is ignored unless
+``cw_valid`` and ``cw_last`` are both high.
 
 ``cw_slots_free`` and ``cw_full_queued`` are register outputs that the distributor uses only to choose among engines
 that offer ``cw_free``, so their exact timing does not affect correctness. A sector is counted as using a slot from
@@ -280,7 +289,8 @@ otherwise free, leaves before that full-path sector's last word. While ``dec_val
 is high and the matching ready is low, the interface holds its outputs. A malformed codeword is always reported
 uncorrectable with an error count of 15.
 
-A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low from the first
+No ``dec_`` or ``stat_`` transfer takes place while the core domain is in reset, since the engines' ``rst_n`` is low
+over the whole of it. A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low from the first
 rising edge that samples ``rst_n`` low until ``rst_n`` is sampled high.
 
 Latency and rate
