@@ -43,6 +43,9 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
+# Assertions are for simulation
+chformal -remove
+
 # The front end writes the black boxes' default parameters onto their instances. The RTL overrides none, and the
 # placed block's views take none, so they are dropped.
 foreach module $blackboxes {
