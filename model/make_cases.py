@@ -245,6 +245,10 @@ def full_set():
     for index in range(10):
         fixed = random_bits(rng, 3, PARITY_BITS) if index % 2 else []
         cases.add_errors(random_bits(rng, 12, fixed=fixed), path="full")
+
+    # Errors at positions 0 and 1, next to the pad points of the last Chien step
+    cases.add_errors(random_bits(rng, 3, fixed=[4250, 4251]), path="full")
+    cases.add_errors(random_bits(rng, 12, fixed=range(4248, 4252)), path="full")
     return cases
 
 
@@ -297,6 +301,39 @@ def uncorrectable_set():
         assert length == 23 - roots
         note = f"syndromes of a {roots}-error locator with S23 changed, L = {length}"
         cases.add_pattern(parity_pattern(s), note, "full")
+
+    # Roots at the four pad points past position 0, which the last Chien step and the solver's last parity word
+    # also evaluate. With the other roots inside the code, only the masking of those points keeps them uncorrectable.
+    pad = list(range(bch.ORDER - bch.PAD_BITS, bch.ORDER))
+    assert pad == [8187, 8188, 8189, 8190]
+
+    def pad_roots(outside, inside, path):
+        exponents = sorted(inside, reverse=True) + list(outside)
+        pattern = beyond(exponents)
+        assert bch.berlekamp_massey(bch.syndromes(pattern))[1] == len(exponents)
+        terms = " + ".join(f"x^{e}" for e in exponents)
+        note = f"codeword + ({terms}) mod g(x)" if len(exponents) > 1 else f"codeword + {terms} mod g(x)"
+        if inside:
+            note += ", roots at stream bits " + " ".join(str(bch.CODE_BITS - 1 - e) for e in exponents[:len(inside)])
+        cases.add_pattern(pattern, note, path)
+
+    # Solver path, x^8190 alone is above
+    for p in pad[:-1]:
+        pad_roots([p], [], "solver")
+    partners = [0, rng.randrange(bch.PARITY_BITS), rng.randrange(bch.PARITY_BITS, bch.CODE_BITS), 3]
+    for p, inside in zip(pad, partners):
+        pad_roots([p], [inside], "solver")
+    pad_roots([8187, 8190], [], "solver")
+    pad_roots([8188, 8189], [], "solver")
+
+    # Full path, degrees 3 to 12, every pad point alone once, half of them with a root in the last step
+    outside_sets = [[8190], [8187], [8188, 8189], pad, [8189], [8187, 8190], [8188], [8187, 8188, 8189],
+                    [8188, 8189, 8190], pad]
+    for index, outside in enumerate(outside_sets):
+        degree = 3 + index
+        fixed = [index // 2 % 4] if index % 2 else []
+        pad_roots(outside, random_bits(rng, degree - len(outside), fixed=fixed), "full")
+    pad_roots(pad, [], "full")
     return cases
 
 

@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 SET_NAMES = ["clean", "solver", "full", "uncorrectable", "malformed"]
 PATH_NAMES = {code: name for name, code in make_cases.PATH_CODES.items()}
+PAD_POSITIONS = range(bch.ORDER - bch.PAD_BITS, bch.ORDER)
 
 
 def read_case_file(path):
@@ -81,6 +82,57 @@ def error_positions(record):
     data = b"".join(word.to_bytes(4, "big") for word in record[161:289])
     difference = bch.frame_to_polynomial(record[1:134]) ^ bch.frame_to_polynomial(bch.encode(data))
     return [bch.CODE_BITS - 1 - i for i in range(bch.CODE_BITS) if difference >> i & 1]
+
+
+def pad_root_case(record):
+    """(path, L, pad roots, roots in the code) of an uncorrectable record whose locator has roots at pad points
+    and every other root inside the code, None for any other record."""
+    s = bch.syndromes(bch.frame_to_polynomial(record[1:1 + bch.WORDS]))
+    locator, length = bch.berlekamp_massey(s)
+    if length > bch.T:
+        return None
+    outside = [p for p in PAD_POSITIONS if evaluate_locator(locator, bch.alpha(-p)) == 0]
+    inside = bch.chien(locator)
+    if not outside or len(outside) + len(inside) != length:
+        return None
+    return PATH_NAMES[record[0] >> 14 & 3], length, outside, inside
+
+
+def boundary_problems(full, uncorrectable):
+    """Cases missing at the end of the search, where the four pad points past position 0 are evaluated too."""
+    problems = []
+    cases = [case for case in map(pad_root_case, uncorrectable) if case]
+    solver = [case[1:] for case in cases if case[0] == "solver"]
+    searched = [case[1:] for case in cases if case[0] == "full"]
+    every_pad = set(PAD_POSITIONS)
+
+    if {outside[0] for length, outside, _ in solver if length == 1} != every_pad:
+        problems.append("uncorrectable.hex: a degree 1 solver locator is missing for some pad root")
+    if {outside[0] for length, outside, inside in solver if length == 2 and inside} != every_pad:
+        problems.append("uncorrectable.hex: a degree 2 solver locator with one root in the code is missing for some "
+                        "pad root")
+    if not any(length == 2 and not inside for length, _, inside in solver):
+        problems.append("uncorrectable.hex: no degree 2 solver locator with both roots at pad points")
+
+    if {length for length, _, _ in searched} != set(range(3, bch.T + 1)):
+        problems.append("uncorrectable.hex: full-path locators with pad roots miss some degree from 3 to 12")
+    if {outside[0] for _, outside, _ in searched if len(outside) == 1} != every_pad:
+        problems.append("uncorrectable.hex: a full-path locator with a single pad root is missing for some pad root")
+    if not any(len(outside) == bch.PAD_BITS for _, outside, _ in searched):
+        problems.append("uncorrectable.hex: no full-path locator with all four pad roots")
+    if not {0, 1, 2, 3} <= {i for _, _, inside in searched for i in inside}:
+        problems.append("uncorrectable.hex: full-path locators with pad roots miss a root at some position 0 to 3")
+
+    if sum({4250, 4251} <= set(error_positions(record)) for record in full) < 2:
+        problems.append("full.hex: fewer than two records with errors at positions 0 and 1")
+    return problems
+
+
+def evaluate_locator(locator, x):
+    total = 0
+    for k, value in enumerate(locator):
+        total ^= bch.mul(value, bch.power(x, k))
+    return total
 
 
 def evaluate_binary(polynomial, x):
@@ -206,7 +258,7 @@ class CaseFiles(unittest.TestCase):
         self.assertGreaterEqual(sum(all(k >= 4096 for k in p) for p in positions), 8)
 
         full = self.records("full")
-        self.assertGreaterEqual(len(full), 64)
+        self.assertGreaterEqual(len(full), 66)
         self.assertTrue(all(header(r)[1] == 0 and header(r)[3] == "full" for r in full))
         counts = [header(r)[2] for r in full]
         self.assertEqual(set(counts), set(range(3, 13)))
@@ -214,13 +266,15 @@ class CaseFiles(unittest.TestCase):
         self.assertGreaterEqual(sum(any(k >= 4096 for k in error_positions(r)) for r in full), 16)
 
         uncorrectable = self.records("uncorrectable")
-        self.assertGreaterEqual(len(uncorrectable), 24)
+        self.assertGreaterEqual(len(uncorrectable), 44)
         self.assertTrue(all(header(r)[:3] == (133, 1, 15) for r in uncorrectable))
         lengths = [bch.berlekamp_massey(bch.syndromes(bch.frame_to_polynomial(r[1:134])))[1] for r in uncorrectable]
         self.assertTrue(any(length > bch.T for length in lengths))
         self.assertTrue(any(length <= 2 for length in lengths))
         self.assertTrue(any(3 <= length <= bch.T for length in lengths))
         self.assertTrue(any(header(r)[3] == "solver" for r in uncorrectable))
+        problems = boundary_problems(full, uncorrectable)
+        self.assertFalse(problems, "\n".join(problems))
 
         malformed = self.records("malformed")
         self.assertTrue(all(header(r)[1:] == (1, 15, "malformed") for r in malformed))
@@ -228,6 +282,19 @@ class CaseFiles(unittest.TestCase):
 
         data = [tuple(r[161:289]) for name in SET_NAMES[:4] for r in self.records(name)]
         self.assertEqual(len(set(data)), len(data), "sector data repeats across the sets")
+
+    def test_boundary_check_catches_missing_cases(self):
+        full = self.records("full")
+        uncorrectable = self.records("uncorrectable")
+        cases = [pad_root_case(r) for r in uncorrectable]
+        for path in ["solver", "full"]:
+            kept = [r for r, case in zip(uncorrectable, cases) if not case or case[0] != path]
+            with self.subTest(without=path):
+                self.assertLess(len(kept), len(uncorrectable))
+                self.assertNotEqual(boundary_problems(full, kept), [])
+        kept = [r for r in full if not {4250, 4251} <= set(error_positions(r))]
+        with self.subTest(without="positions 0 and 1"):
+            self.assertNotEqual(boundary_problems(kept, uncorrectable), [])
 
     def test_checker_catches_corruption(self):
         lines = (CASES / "solver.hex").read_text().splitlines()
