@@ -50,6 +50,7 @@ $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).hash | $(if $(3),$(PNR_BUILD)
 	@rm -f $$@
 	set -o pipefail; $(call pnr_env,$(1),$(2)) $(OPENROAD) -no_init -exit flow/lib/run.tcl 2>&1 \
 		| tee $(PNR_BUILD)/$(1)/$(2).log
+	scripts/check_withdrawn.sh $$@ || { rm -f $$@; exit 1; }
 endef
 
 pnr_before_scan := floorplan
@@ -66,6 +67,7 @@ $(PNR_KIT): | $(BUILD)/platform/ihp-sg13g2.done
 $(ENGINE_LEF): $(PNR_BUILD)/bchd_engine/place.odb flow/lib/abstract.tcl
 	ODB=$< LEF=$@ $(OPENROAD) -no_init -exit flow/lib/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| { cat $(@D)/abstract.log; rm -f $@; exit 1; }
+	scripts/check_withdrawn.sh $@ || { rm -f $@; exit 1; }
 
 # Placement pictures
 comma := ,
