@@ -29,8 +29,8 @@ Unit                   Job
 ``bchd_distributor``   sequence number and reorder slot, engine choice, tag write to the ring, broadcast
 ``engine_input``       registers ``cw_`` words, allocates a buffer slot, writes the 128 data words
 ``engine_syndrome``    S1, S3 ... S23 at 32 bits a cycle, two pipeline stages, zero test after the last word
-``engine_solver``      degree 1 or 2 locator from S1 and S3, checked by Newton's identities, roots over all
-                       4,252 positions
+``engine_solver``      degree 1 or 2 locator from S1 and S3, checked by Newton's identities, positions tested
+                       32 a cycle over all 4,252
 ``engine_bm``          inversionless BM, two cycles an iteration, 12 iterations
 ``engine_chien``       ``CHIEN_BITS`` positions a cycle (8), in-line correction
 ``engine_buffer``      two 512x32 banks, slot bookkeeping, arbitration of each bank's read port
@@ -104,9 +104,10 @@ Clean-sector latency
 
 The requirement is at most 8 cycles from the last ``cw_`` word at the engine's pins to the first ``dec_`` word. The
 budget is 1 cycle for the input register, 2 for the syndrome pipeline, 1 for the zero test, 1 for the output select
-and 1 for the output register, which leaves 2 cycles of margin. This holds only because word 0 of each sector is read
-into an output staging register while the sector is still arriving, with its bank select resolved then. The new bank
-select of the rebanked buffer sits in that early read and costs the clean path nothing.
+and 1 for the output register, which leaves 2 cycles of margin. This holds only because word 0 of each sector is
+copied into an output staging register from the input register as it arrives, so neither a macro read nor the new
+bank select of the rebanked buffer sits on the clean path. Words 1 to 127 follow from the buffer, where the bank is
+slot bit 2 and is known when the read is issued. The engine bench measures 6 cycles.
 
 Top
 ---
@@ -171,8 +172,14 @@ the column, since the macros block Metal1 to Metal4 beside them.
 
 The first estimate, before synthesis, was an engine of 301,300 um2 of macros and about 330,000 um2 of cells, a core
 of 1.21 mm2 at 52% utilization (about 1,000 um by 1,210 um), and a die of about 4,120 by 1,650 um with a 410 um band
-for the top's logic channel and macro row. The outlines derived from the first synthesis are recorded in
-``runs/`` and replace these figures.
+for the top's logic channel and macro row.
+
+The floorplan stage derives the outline from the synthesized cell area. At the first synthesis the engine had
+373,000 um2 of cells, so at 52% its core is 1.30 mm2. At the planned width it would be about 1,340 um tall, which
+leaves no room for the top's band under a 2.5:1 outline, so the engine is made wider instead, until the top keeps a
+band of at least 410 um and the engine pitch at the top is a whole number of TopMetal1 strap pitches (76.8 um) with
+a channel of 10 to 40 um. That gave an engine die of 1,035.36 by 1,273.86 um with a logic column of 325 um, 14 strap
+pitches (1,075.2 um) between engines with channels of 39.84 um, and a top die of 4,270.56 by 1,704.78 um (run r01).
 
 Power grid
 ----------
