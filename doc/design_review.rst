@@ -3,9 +3,10 @@ BCHD design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it:
 area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. A second reading of the plan and the requirements added R11 to R15. Each finding below is kept
-with its failing case, the fix now in the plan and the specification, and the test or run that covers it. A finding
-stays open until its test or run has landed and passed.
+design's own hazards. A second reading of the plan and the requirements added R11 to R15. R16 came from the first
+synthesis and changes the plan's BM; it has not yet been read by reviewers outside the work. Each finding below is
+kept with its failing case, the fix now in the plan and the specification, and the test or run that covers it. A
+finding stays open until its test or run has landed and passed.
 
 =====  ===========================================  ========  ============================================  ============================================
 ID     Failing case                                 Severity  Fix, or reason for none                       Covered by
@@ -70,4 +71,9 @@ R15    Hold between ``clk`` and ``axi_clk`` has no  serious   The chip delivers 
        allowance for their misalignment at the pins:          which is added to the uncertainty between     uncertainty between the clocks), checked by
        200 ps of skew makes a path that just meets            the clocks in both directions and stated in   timing at placement and at sign-off.
        hold fail by 150 ps.                                   the integration notes.
+R16    The first synthesis put the engine at        minor     BM is folded onto three shared multipliers,   The engine bench's saturation run (534
+       25,639 cells against 17,500, half of it in             184 cycles a sector, with the same locator    cycles a full-path sector), both top rate
+       BM at two cycles an iteration, which is far            and length. The engine drops to 15,228        runs, a scratch equivalence bench against
+       faster than the 532-cycle Chien search that            cells. The Chien width stays 8 (R2).          the old BM, and runs r01 and r03.
+       it only has to overlap.
 =====  ===========================================  ========  ============================================  ============================================

@@ -279,8 +279,8 @@ fourth rising edge after ``rst_n`` rises, and ``cw_free`` must be high by then.
 ``cw_slots_free`` and ``cw_full_queued`` are register outputs that the distributor uses only to choose among engines
 that offer ``cw_free``, so their exact timing does not affect correctness. A sector is counted as using a slot from
 at most 3 cycles after its word 0 until at most 4 cycles after its last ``dec_`` or ``stat_`` transfer, and as queued
-on the full path from at most 40 cycles after its last word until its Chien search ends. An empty engine shows 7
-free slots.
+on the full path from at most 40 cycles after its last word, or after BM releases the full-path sector ahead of it if
+that is later, until its Chien search ends. An empty engine shows 7 free slots.
 
 Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. Words of different sectors may
 interleave, and the record may come before, among or after the sector's words. The paths run at once: a clean or

@@ -31,7 +31,8 @@ Unit                   Job
 ``engine_syndrome``    S1, S3 ... S23 at 32 bits a cycle, two pipeline stages, zero test after the last word
 ``engine_solver``      degree 1 or 2 locator from S1 and S3, checked by Newton's identities, positions tested
                        32 a cycle over all 4,252
-``engine_bm``          inversionless BM, two cycles an iteration, 12 iterations
+``engine_bm``          inversionless BM on three shared multipliers, 14 cycles an iteration, 184 cycles a
+                       sector
 ``engine_chien``       ``CHIEN_BITS`` positions a cycle (8), in-line correction
 ``engine_buffer``      two 512x32 banks, slot bookkeeping, arbitration of each bank's read port
 ``engine_output``      one ``dec_`` word a cycle, correction mask applied, ``stat_`` record
@@ -88,7 +89,11 @@ Chien width and rates
 ~~~~~~~~~~~~~~~~~~~~~
 
 A full-path sector spends ceil(4,252/P) cycles in the Chien search, 532 at P = 8, and BM for the next sector
-overlaps it. Four engines then finish one full-path sector per 532/4 = 133 cycles, exactly the ingress word rate of
+overlaps it. BM therefore only has to finish within 532 cycles. The first synthesis ran it at two cycles an
+iteration on about 25 general multipliers, which held half of the engine's cells (run r01), so it was folded onto
+three shared multipliers that move one coefficient a cycle: 12 iterations of 14 cycles and a seeding pass, 184
+cycles a sector, with every operand and product in a register. The locator, its scaling and its length are the same
+as before, and the engine bench still measures 534 cycles a full-path sector. Four engines then finish one full-path sector per 532/4 = 133 cycles, exactly the ingress word rate of
 133 words a sector. With half the sectors on the full path the average load is half of that, but the workload
 includes a run of 32 full-path sectors, which must keep pace on its own. Take P = 6: each engine gets 8 of the run,
 and the eighth finishes about 870 + 177 x 7 = 2,109 cycles after its dispatch. The reorder buffer's 16 slots allow
