@@ -24,7 +24,7 @@ PNR_KIT := $(addprefix $(PNR_PLATFORM)/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.l
 pnr_inputs_floorplan = flow/$(1)/floorplan.tcl $(PNR_NETLIST_$(1)) $(PNR_ABSTRACTS_$(1))
 pnr_inputs_scan = flow/lib/scan.tcl
 pnr_inputs_grid = flow/$(1)/grid.tcl
-pnr_inputs_place = flow/$(1)/place.tcl $(PNR_SDC_$(1))
+pnr_inputs_place = flow/lib/place.tcl $(PNR_SDC_$(1))
 pnr_inputs_clock = flow/$(1)/clock.tcl $(PNR_SDC_$(1))
 pnr_inputs_eco = flow/$(1)/eco.tcl $(PNR_SDC_$(1))
 

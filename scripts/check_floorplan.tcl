@@ -39,7 +39,7 @@ source $root/flow/lib/grid.tcl
 source $root/flow/lib/plan.tcl
 source [need_file $root/flow/$level/setup.tcl]
 set netlist [need_file $::env(NETLIST)]
-set floorplan_odb [need_file [file join $::env(BUILD_DIR) floorplan.odb]]
+set scan_odb [need_file [file join $::env(BUILD_DIR) scan.odb]]
 set place_odb [need_file [file join $::env(BUILD_DIR) place.odb]]
 
 read_db $place_odb
@@ -84,21 +84,21 @@ result [expr {$supply_pin_layer eq "TopMetal1" && $strap_layer eq "TopMetal1"}] 
   "pins on $supply_pin_layer, straps on $strap_layer"
 result [expr {$macro_halo > 0}] settings/halo "$macro_halo um"
 
-# Utilization of the synthesized netlist in the final outline
+# Utilization of the netlist as placed, with scan flops and before repair, in the final outline
 if {$level eq "bchd_engine"} {
-  set floorplan_db [odb::dbDatabase_create]
-  odb::read_db $floorplan_db $floorplan_odb
-  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set scan_db [odb::dbDatabase_create]
+  odb::read_db $scan_db $scan_odb
+  set scan_block [[$scan_db getChip] getBlock]
   set area 0.0
-  foreach inst [$floorplan_block getInsts] {
+  foreach inst [$scan_block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set floorplan_core [$floorplan_block getCoreArea]
-  set core_area [expr {[microns [$floorplan_core dx]] * [microns [$floorplan_core dy]]}]
+  set scan_core [$scan_block getCoreArea]
+  set core_area [expr {[microns [$scan_core dx]] * [microns [$scan_core dy]]}]
   set used [expr {$area / $core_area}]
   result [expr {abs($used - 0.52) <= 0.02}] utilization \
-    [format "%.1f%% of %.0f um2 with the synthesized netlist (52 +-2)" [expr {100 * $used}] $core_area]
+    [format "%.1f%% of %.0f um2 with scan flops, before repair (52 +-2)" [expr {100 * $used}] $core_area]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

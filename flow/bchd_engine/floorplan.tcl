@@ -9,8 +9,11 @@ if {[llength $banks] != 2} {
   fail "expected two [lindex $macro_masters 0] banks, found [llength $banks]"
 }
 lassign [master_size [lindex $macro_masters 0]] bank_width bank_height
-set cell_area [std_cell_area]
+set synthesized_area [std_cell_area]
+set scan_area [scan_area_increase]
+set cell_area [expr {$synthesized_area + $scan_area}]
 set macro_area [expr {2 * $bank_width * $bank_height}]
+puts [format "outline: synthesized cells %.0f um2, scan swap adds %.0f um2" $synthesized_area $scan_area]
 lassign $core_margin margin_x margin_y
 set row_height 3.78
 set site_width 0.48

@@ -11,7 +11,7 @@ set utilization 0.52
 set core_margin {4.8 3.78}
 set macro_halo 15.0
 set band_height 90.0
-set column_width 280.0
+set column_width 275.0
 set south_min 200.0
 set xor_units {u_syndrome* u_chien*}
 set xor_density 0.5

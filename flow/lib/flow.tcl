@@ -68,6 +68,27 @@ proc std_cell_area {} {
   return [expr {$area / pow([ord::microns_to_dbu 1], 2)}]
 }
 
+# Area that the scan swap will add: each plain flop becomes its scan twin (sg13g2_dfrbp*
+# to sg13g2_sdfrbp*), so the outline is sized for the netlist that is placed
+proc scan_area_increase {} {
+  set db [ord::get_db]
+  set increase 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match sg13g2_dfrbp* $name]} {
+      continue
+    }
+    set twin [$db findMaster [string map {sg13g2_dfrbp sg13g2_sdfrbp} $name]]
+    if {$twin eq "NULL"} {
+      fail "no scan twin for $name"
+    }
+    set delta [expr {[$twin getWidth] * [$twin getHeight] - [$master getWidth] * [$master getHeight]}]
+    set increase [expr {$increase + $delta}]
+  }
+  return [expr {$increase / pow([ord::microns_to_dbu 1], 2)}]
+}
+
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]

@@ -1,4 +1,4 @@
-# bchd_engine global placement
+# Global placement, shared by both levels
 
 set faults [read_sdc_checked $sdc]
 incr faults [check_constrained]
