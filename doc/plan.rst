@@ -186,6 +186,10 @@ band of at least 410 um and the engine pitch at the top is a whole number of Top
 a channel of 10 to 40 um. That gave an engine die of 1,035.36 by 1,273.86 um with a logic column of 325 um, 14 strap
 pitches (1,075.2 um) between engines with channels of 39.84 um, and a top die of 4,270.56 by 1,704.78 um (run r01).
 
+Folding BM (R16) took the engine to 257,000 um2 of cells, plus 33,000 um2 that the scan swap adds. A logic column of
+275 um then fits a pitch of 13 straps (998.4 um), and the outline is an engine die of 985.44 by 1,175.58 um, channels
+of 12.96 um, and a top die of 3,990.24 by 1,595.16 um with a band of 412 um under the engines (run r03).
+
 Power grid
 ----------
 

@@ -6,7 +6,7 @@ behind a distributor, with a reorder buffer that releases sectors in arrival ord
 with 13 two-port SRAM macros. Clean sectors take a zero-syndrome bypass, one or two errors a closed-form solver, and
 the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search with in-line correction.
 
-![Top level after global placement (run r02)](runs/img/r02_top_place.png)
+![Top level after global placement (run r03)](runs/img/r03_top_place.png)
 
 The design is not signed off. Both levels are placed; clock trees, routing, GDS and the sign-off command's full run
 are the next work.
@@ -15,13 +15,15 @@ are the next work.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, `feb1be5` |
-| Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload`, `feb1be5` |
-| Full-path rate x P/8 | at most 150 cycles a sector | 133.000 (P = 8) | top bench `test=full_path`, `feb1be5` |
-| Setup slack at placement, slow corner, OCV | no worse than -0.43 ns | engine +0.88 ns, top -0.04 ns | r02, `7b95f1a` |
-| Engine utilization | 52% | 51.9% at placement | r02, `7b95f1a` |
-| Engine cells | estimate 17,500, limit 35,000 | 25,639 logic cells | r01, `feb1be5` |
-| Top's own cells | estimate 12,000, limit 24,000 | 7,811 logic cells | r01, `feb1be5` |
+| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, `e56f65e` |
+| Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload`, `e56f65e` |
+| Full-path rate x P/8 | at most 150 cycles a sector | 133.000 (P = 8) | top bench `test=full_path`, `e56f65e` |
+| Setup slack at placement, slow corner, OCV | no worse than -0.43 ns | engine +0.87 ns, top -0.15 ns | r03, `b9f291e` |
+| Engine utilization | 52% | 51.9% with scan flops, 52.8% placed | r03, `b9f291e` |
+| Engine cells | estimate 17,500, limit 35,000 | 15,202 logic cells, 16,591 placed | r03, `b9f291e` |
+| Top's own cells | estimate 12,000, limit 24,000 | 7,811 logic cells, 9,120 placed | r01, r03 |
+| Block cells | about 82,000 | 75,484 placed, before clock trees | r03, `b9f291e` |
+| Outline | 2.5:1, channels at most 40 um | top 3,990 x 1,595 um, engine 985 x 1,176 um, channels 13 um | r03, `b9f291e` |
 | Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes | CI |
 | Setup and hold at sign-off, both corners | 0 ns slack | not run | |
 | Static IR drop | 1.5% a level, 3% a rail | not run | |
@@ -33,8 +35,8 @@ Closed: the specification (`doc/`), the reference model and vectors, the orderin
 levels, both testbenches with coverage and mutants from the sign-off command, constraints by mode, the kit set-up,
 and placement of both levels on their floorplans within 5% of the period.
 
-Open: folding BM to bring the engine towards its estimate, clock trees, scan stitching, routing, GDS, timing views of
-the engine, flat timing, IR drop and the full sign-off run. `signoff/pending` lists what the sign-off command still
+Open: clock trees, scan stitching, routing, GDS, timing views of the engine, flat timing, IR drop and the full
+sign-off run, and the AXI4-Lite ready path at the top (-0.15 ns at placement, run r03). `signoff/pending` lists what the sign-off command still
 fails.
 
 ## Tools
