@@ -62,5 +62,7 @@ Signals use Metal1 to Metal5 only.
 Hand-off views
 --------------
 
-``make views`` writes, from the final databases of both levels: GDS, LEF abstracts, Liberty for the slow, typical and
-fast corners (each written in a session of its own), the final netlists, SPEF and the SDC of each mode.
+The hand-off is GDS, LEF abstracts, Liberty for the slow, typical and fast corners (each written in a session of its
+own, so that the fast view keeps the fast clock-to-output), the final netlists, SPEF and the SDC of each mode, all
+written from the final databases of both levels. The block is placed but not yet routed, so none of these views
+exists yet; the constraints are in ``constraints/`` and the pin order is above.
