@@ -8,8 +8,14 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
+# build/ is a link to a folder outside the checkout, so that run-time copies of kit files never sit inside it
+BUILD_ROOT ?= /var/cache/bchd-build
+ifeq ($(wildcard $(BUILD)),)
+$(shell folder=$(BUILD_ROOT)/$$(printf '%s' '$(CURDIR)' | sha256sum | cut -c1-12); mkdir -p $$folder && ln -sfn $$folder $(BUILD))
+endif
+
 include $(wildcard mk/*.mk)
 
 help:
-	@echo "targets: test cases model-test model kit synth place early check-floorplan signoff"
+	@echo "targets: test model-test cases model kit kit-test synth place check-floorplan bench-engine bench-top early function"
 .PHONY: help
