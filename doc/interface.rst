@@ -153,23 +153,24 @@ response already waiting when a reset of the core domain alone begins is still d
 Registers
 ~~~~~~~~~
 
-==========  ===================  ======  =========  ================================================================
-Offset      Name                 Access  Reset      Contents
-==========  ===================  ======  =========  ================================================================
-0x00        ``ID``               RO      0x42434844 identification, "BCHD" in ASCII
-0x04        ``REFRESH_THRESHOLD``  RW    8          [3:0] refresh threshold; 0 disables ``out_refresh``
-0x08        ``IRQ_ENABLE``       RW      0          [2:0] enables of the status bits below
-0x0C        ``IRQ_STATUS``       W1C     0          [0] uncorrectable sector, [1] refresh sector, [2] malformed frame
-0x10+16e    ``SECTORS_e``        RO      0          sectors decoded by engine e (e = 0 to 3), 32 bits, wrapping
-0x14+16e    ``CORRECTED_e``      RO      0          bit errors corrected by engine e, 32 bits, wrapping
-0x18+16e    ``UNCORRECTABLE_e``  RO      0          uncorrectable sectors of engine e, 32 bits, wrapping
-==========  ===================  ======  =========  ================================================================
+==========  =======================  ======  ==========  ================================================================
+Offset      Name                     Access  Reset       Contents
+==========  =======================  ======  ==========  ================================================================
+0x00        ``ID``                   RO      0x42434844  identification, "BCHD" in ASCII
+0x04        ``REFRESH_THRESHOLD``    RW      8           [3:0] refresh threshold; 0 disables ``out_refresh``
+0x08        ``IRQ_ENABLE``           RW      0           [2:0] enables of the status bits below
+0x0C        ``IRQ_STATUS``           W1C     0           [0] uncorrectable sector, [1] refresh sector, [2] malformed frame
+0x10+16e    ``SECTORS_e``            RO      0           sectors decoded by engine e (e = 0 to 3), 32 bits, wrapping
+0x14+16e    ``CORRECTED_e``          RO      0           bit errors corrected by engine e, 32 bits, wrapping
+0x18+16e    ``UNCORRECTABLE_e``      RO      0           uncorrectable sectors of engine e, 32 bits, wrapping
+==========  =======================  ======  ==========  ================================================================
 
 ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` belong to the ``axi_clk`` domain and take their reset values in a reset of
 that domain. ``IRQ_STATUS`` and the counters belong to the core domain and are cleared only by a core reset.
 
 The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is
-written into the ring, at least four cycles after its ``stat_`` transfer: ``SECTORS_e`` counts every record, ``CORRECTED_e`` adds the error count of a
+written into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record,
+``CORRECTED_e`` adds the error count of a
 correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an uncorrectable record and
 bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the ingress ends a frame whose length is not
 133 words. A malformed frame sets bit 0 as well, when its record arrives.
@@ -240,7 +241,8 @@ Port                       Dir    Description
 =========================  =====  ==========================================================================
 ``clk``                    in     core clock
 ``rst_n``                  in     engine reset, active low
-``scan_en``, ``test_mode``  in    as at the top
+``scan_en``                in     as at the top
+``test_mode``              in     as at the top
 ``scan_in[1:0]``           in     scan chain inputs
 ``scan_out[1:0]``          out    scan chain outputs
 ``cw_valid``               in     a codeword word is sent

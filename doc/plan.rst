@@ -211,12 +211,13 @@ Item                        Engine               Top                  Whole bloc
 Placed cells, estimate      17,500               12,000               82,000
 Static IR drop              1.5%                 1.5%                 3% per rail
 Utilization                 52%                  follows the engines
-Setup, slow corner          0 ns slack with 0.26 ns uncertainty and 5% OCV, at both levels and flat
-Hold                        0 ns slack with 0.05 ns uncertainty at every corner
+Setup, slow corner          0 ns slack           0 ns slack           0 ns slack, flat
+Hold, every corner          0 ns slack           0 ns slack           0 ns slack, flat
 ==========================  ===================  ===================  =========================================
+
+Setup is timed with 0.26 ns of uncertainty and 5% OCV, hold with 0.05 ns.
 
 Port budgets at the top are the neighbours': 3.9 ns on the ingress (an adjacent flash interface), 4.35 ns on the
 egress (a buffer manager farther away) and 7.0 ns on the AXI4-Lite ports and ``irq`` on ``axi_clk``, each applied in
 both directions since the ready signals belong to the same neighbour, and counted from the mean clock arrival at the
-registers. The engine's pins get 3.5 ns each way, its share of a cycle that crosses the top's channel, and every
-engine pin is registered on the engine's side except the ready inputs.
+registers. The engine's pins get 3.5 ns each way, its share of a cycle that crosses the top's channel.

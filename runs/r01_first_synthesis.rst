@@ -16,17 +16,17 @@ The engine is 47% over its estimate at ``CHIEN_BITS`` = 8. The first synthesis o
 the solver (3,758 to 2,671 cells) and the syndrome unit's XOR form (3,074 to 2,682) were reworked before the count
 above. Per unit, from the engine's own report:
 
-=================  =====  =====
-Unit               Cells  Flops
-=================  =====  =====
-engine_bm          13,415 1,016
-engine_chien       4,564  393
-engine_syndrome    2,682  331
-engine_solver      2,671  234
-engine_output      1,590  356
-engine_buffer      532    120
-engine_input       184    60
-=================  =====  =====
+=================  ======  =====
+Unit               Cells   Flops
+=================  ======  =====
+engine_bm          13,415  1,016
+engine_chien       4,564   393
+engine_syndrome    2,682   331
+engine_solver      2,671   234
+engine_output      1,590   356
+engine_buffer      532     120
+engine_input       184     60
+=================  ======  =====
 
 BM holds half of the engine. At two cycles an iteration it needs about 25 general 13x13 multipliers of about 450
 cells each, and finishes a sector in about 24 cycles, against the 532 cycles of the Chien search that it only has to
