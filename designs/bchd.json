@@ -38,7 +38,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=full_path", "+test=stalls", "+test=core_reset", "+test=axi_reset", "+test=registers",
-                 "+test=errors", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=errors", "+test=random +seed=1", "+test=random +seed=2", "+test=ordering", "+test=long"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bch.py",

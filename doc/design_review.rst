@@ -36,7 +36,8 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - P is 8. The distributor picks the engine with the least full-path work queued, then the most free slots,
        with rotating priority on ties.
      - Top run ``test=workload`` with 32 full-path sectors followed by 32 clean ones
-       (``mixed_cycles_per_sector`` 133.000), and runs r01 and r03.
+       (``mixed_cycles_per_sector`` 133.000), top run ``test=ordering`` for the engine choice, and runs r01 and
+       r03.
    * - R3
      - With ``rst_n`` low alone, AXI4-Lite reads return 0 and clears complete though the counters and status are
        held in reset.
@@ -94,15 +95,17 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - Each reset is synchronized in assertion and release to its own clock, so every path from one domain's reset
        into the other starts at a clock edge and is timed.
-     - Top runs ``test=core_reset`` and ``test=axi_reset``, and timing of the reset paths between the domains at
-       placement. The crossings check of the sign-off command has not run yet.
+     - Top runs ``test=core_reset`` and ``test=axi_reset``, each with 16 resets whose pins change inside a clock
+       cycle while accesses are offered, and timing of the reset paths between the domains at placement. The
+       crossings check of the sign-off command has not run yet.
    * - R12
      - Word 127 completes a reorder slot before the status is in the ring. With four engines and a tag write at
        one port, the head sector can leave with the status of the sector 256 earlier.
      - serious
      - A slot is complete only when all 128 words are written and the status is in the ring, and the egress reads
        the ring only then.
-     - The ordering models (``make model``), with variants that complete on the last word and fail, and the top's
+     - The ordering models (``make model``), with variants that complete on the last word and fail, top run
+       ``test=ordering`` (status records of three engines meeting a tag write, record last), and the top's
        assertion that a ring entry is read only when complete.
    * - R13
      - A reset of the AXI4-Lite domain alone returns the clear toggle to 0, and after an odd number of clears the

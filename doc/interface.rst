@@ -148,7 +148,9 @@ set. Reads of unmapped addresses return zero, and writes to them or to read-only
 
 ``awready``, ``wready`` and ``arready`` are low at every ``axi_clk`` edge that ends a cycle during any part of which
 either domain was in reset. A
-response already waiting when a reset of the core domain alone begins is still delivered.
+response already waiting when a reset of the core domain alone begins is still delivered. A transfer accepted at the
+edge at which the ``axi_clk`` domain enters reset gets no response; every other accepted transfer gets its response,
+also over a core reset.
 
 Registers
 ~~~~~~~~~
@@ -226,7 +228,7 @@ unless the interrupted frame was longer than 133 words and its rest happens to b
 the first cycle after the core domain leaves reset, and a word offered then is accepted as word 0.
 
 A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
-any transfer in progress on the AXI4-Lite ports, and leaves traffic, counters and ``IRQ_STATUS`` untouched. ``irq``
+any transfer in progress on the AXI4-Lite ports (see AXI4-Lite above), and leaves traffic, counters and ``IRQ_STATUS`` untouched. ``irq``
 is low during it, since ``IRQ_ENABLE`` is zero. An access in the first ``axi_clk`` cycle after either domain leaves
 reset is accepted.
 
@@ -265,7 +267,9 @@ Port                       Dir    Description
 ``stat_error_count[3:0]``  out    corrected bit errors, 0 to 12, or 15 when uncorrectable
 =========================  =====  ==========================================================================
 
-The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
+The distributor starts each codeword on one of the engines that offer ``cw_free``: the one with the fewest
+``cw_full_queued``, then the most ``cw_slots_free``, and among equals the first in a rotation that starts after the
+engine picked last. The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
 engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high; gaps between words
 are allowed, and no other codeword is sent to the engine in between. ``cw_free`` is a register output. It is high
 only while the engine has a free buffer slot, its syndrome stage is empty, its pipeline included, and no codeword is
@@ -284,7 +288,8 @@ at most 3 cycles after its word 0 until at most 4 cycles after its last ``dec_``
 on the full path from at most 40 cycles after its last word, or after BM releases the full-path sector ahead of it if
 that is later, until its Chien search ends. An empty engine shows 7 free slots.
 
-Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. Words of different sectors may
+Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. ``dec_valid`` and ``stat_valid`` never wait for their ready, so a consumer may raise a ready only while it sees
+the valid. Words of different sectors may
 interleave, and the record may come before, among or after the sector's words. The paths run at once: a clean or
 solver sector whose last word arrives while a full-path sector is in the Chien search, with the engine's output
 otherwise free, leaves before that full-path sector's last word. While ``dec_valid`` or ``stat_valid``

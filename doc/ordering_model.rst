@@ -191,7 +191,9 @@ Bench cases
 
 The top-level testbench covers the counterexamples with these cases:
 
-1. Status order under contention. Four engines finish sectors in the same cycle while a dispatch writes its tag.
+1. Status order under contention. Engines finish sectors in the same cycle while a dispatch writes its tag. From
+   the pins at most three engines can be made to coincide, since path latencies are fixed and frames are at least
+   133 cycles apart, so the bench uses three engines and the tag write; the model covers four.
    The head sector's last ``dec_`` word comes before its record, and its record is served last. Every sector has
    its own tag and error count, and each must leave with its own.
 2. Record last. The egress is idle and waits on the head, whose ``stat_`` record is the last thing to arrive. The

@@ -2,7 +2,7 @@
 
 BENCH_TOP_DIR := $(BUILD)/bench-top
 BENCH_TOP_PERIOD ?= 8.695
-BENCH_TOP_RUNS ?= workload full_path stalls core_reset axi_reset registers errors random:1 random:2
+BENCH_TOP_RUNS ?= workload full_path stalls core_reset axi_reset registers errors random:1 random:2 ordering long
 BENCH_TOP_RTL ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/bchd.json"))["files"]))' 2>/dev/null), \
 	$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 BENCH_TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -20,6 +20,17 @@ module bchd_tb;
   localparam int MAX_THRESHOLD_CHANGES = 1024;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int STALL_LIMIT = 30000;
+  localparam int LONG_SECTORS = 2080;
+
+  // Timing of the ordering cases, taken from the design's path latencies in simulation. A clean sector's status
+  // record leaves its engine 168 cycles sooner after its frame end than a solver sector's, and a frame that starts
+  // 10 cycles after the clean frame's end writes its tag as the records meet at the ring. A two-word frame's record
+  // reaches the ring about 144 cycles after the frame end. A drift in these latencies makes a case miss its aim
+  // without failing, so the threshold windows must show both outcomes and the other cases keep a margin.
+  localparam int CLEAN_AFTER_SOLVER = 168;
+  localparam int TAG_GAP = 10;
+  localparam int THRESHOLD_WINDOW_FIRST = 137;
+  localparam int THRESHOLD_WINDOW_LAST = 151;
 
   // Configured Chien width in bits per cycle, a parameter of the design and not a measurement
   localparam int CHIEN_BITS = 8;
@@ -160,6 +171,7 @@ module bchd_tb;
   // Clocks from one process, so axi_clk rises on every other rising edge of clk. The clk edges are numbered from 1,
   // and axi_clk rises on the odd ones.
   real drive_delay_ns;
+  real clk_period_ns;
 
   initial begin : clocks
     real period_ns;
@@ -172,6 +184,7 @@ module bchd_tb;
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     drive_delay_ns = real'(period_ps / 8) / 1000.0;
+    clk_period_ns = real'(period_ps) / 1000.0;
     clk = 1'b0;
     axi_clk = 1'b0;
     clk_edge = 0;
@@ -370,21 +383,25 @@ module bchd_tb;
     logic [15:0] length;
     logic [11:0] tag;
     logic [63:0] last_edge;
+    logic [15:0] gap;
   } job_t;
 
   job_t jobs [$];
   bit driver_busy;
   int in_gap_percent;
+  bit hold_tag;
   int driver_record;
   int driver_word;
   logic [11:0] next_tag;
 
-  task automatic queue_sector(input int record, input int length = -1, input longint last_edge = 0);
+  task automatic queue_sector(input int record, input int length = -1, input longint last_edge = 0,
+                              input int gap = 0);
     job_t job;
     job.record = 16'(record);
     job.length = 16'((length < 0) ? record_length(record) : length);
     job.tag = next_tag;
     job.last_edge = 64'(last_edge);
+    job.gap = 16'(gap);
     next_tag = next_tag + 12'd1;
     jobs.push_back(job);
   endtask
@@ -413,6 +430,10 @@ module bchd_tb;
   task automatic drive_job(input job_t job);
     int length;
     length = int'(job.length);
+    repeat (int'(job.gap)) begin
+      idle_ingress();
+      ingress_step();
+    end
     for (int w = 0; w < length; w++) begin
       if (w == length - 1 && job.last_edge != 0) begin
         while (clk_edge < longint'(job.last_edge) - 1) begin
@@ -427,7 +448,7 @@ module bchd_tb;
       end
       in_valid = 1'b1;
       in_data = job_word(int'(job.record), w);
-      in_tag = (w == 0) ? job.tag : 12'(random32());
+      in_tag = (w == 0 || hold_tag) ? job.tag : 12'(random32());
       in_last = (w == length - 1);
       driver_record = int'(job.record);
       driver_word = w;
@@ -478,6 +499,7 @@ module bchd_tb;
   int threshold_version_in [MAX_SECTORS];
   longint in_first_edge [MAX_SECTORS];
   longint out_first_edge [MAX_SECTORS];
+  bit delivered_refresh [MAX_SECTORS];
   int started;
   int head;
 
@@ -662,6 +684,7 @@ module bchd_tb;
     egress_uncorrectable = out_uncorrectable;
     egress_refresh = out_refresh;
     out_first_edge[seq] = edge_index;
+    delivered_refresh[seq] = out_refresh;
 
     model_sectors++;
     if (out_uncorrectable) begin
@@ -810,6 +833,13 @@ module bchd_tb;
       6'h03: status_model = status_model & ~value[2:0];
       default: ;
     endcase
+
+    // A write accepted after the reset pin fell is undone when the domain enters reset
+    if (!axi_rst_n && axi_reset_last == NEVER) begin
+      if (address[7:2] == 6'h01)
+        threshold_changed(THRESHOLD_RESET);
+      enable_model = 3'b000;
+    end
   endfunction
 
   task automatic axi_read(input logic [7:0] address, output logic [31:0] value);
@@ -995,22 +1025,35 @@ module bchd_tb;
     previous_rdata = s_axi_rdata;
   end
 
-  // Resets, changed between clock edges
-  task automatic assert_core_reset();
-    @(negedge clk);
+  // Resets, changed between clock edges: on the falling edge, or anywhere inside a clk cycle away from both edges
+  task automatic pin_moment(input bit anywhere);
+    real fraction;
+    if (!anywhere) begin
+      @(negedge clk);
+    end else begin
+      @(posedge clk);
+      fraction = 0.05 + 0.4 * real'(random_below(1000)) / 1000.0;
+      if (random_below(2) == 1)
+        fraction = fraction + 0.5;
+      #(fraction * clk_period_ns);
+    end
+  endtask
+
+  task automatic assert_core_reset(input bit anywhere = 1'b0);
+    pin_moment(anywhere);
     rst_n = 1'b0;
     core_reset_first = clk_edge + 3;
     core_reset_last = NEVER;
   endtask
 
-  task automatic release_core_reset();
-    @(negedge clk);
+  task automatic release_core_reset(input bit anywhere = 1'b0);
+    pin_moment(anywhere);
     rst_n = 1'b1;
     core_reset_last = clk_edge + 4;
   endtask
 
-  task automatic assert_axi_reset();
-    @(negedge clk);
+  task automatic assert_axi_reset(input bit anywhere = 1'b0);
+    pin_moment(anywhere);
     axi_rst_n = 1'b0;
     axi_reset_fall = clk_edge;
     axi_reset_first = next_axi_edge_after(clk_edge) + 4;
@@ -1020,8 +1063,8 @@ module bchd_tb;
     enable_model = 3'b000;
   endtask
 
-  task automatic release_axi_reset();
-    @(negedge clk);
+  task automatic release_axi_reset(input bit anywhere = 1'b0);
+    pin_moment(anywhere);
     axi_rst_n = 1'b1;
     axi_reset_last = next_axi_edge_after(clk_edge) + 2;
   endtask
@@ -1379,6 +1422,19 @@ module bchd_tb;
       fail("the next frame was not accepted in the first cycle after a core reset during padding");
 
     check_registers("after the core resets");
+
+    // Cut frames whose rest keeps the held tag
+    held_tag_reset_case(1);
+    held_tag_reset_case(60);
+    held_tag_reset_case(127);
+
+    // A reset around a status record on its way to the ring
+    record_reset_sweep(5, 17);
+
+    // Pins that move anywhere inside a cycle, with accesses around them and traffic going on
+    queue_random(40, 5);
+    resets_around_accesses(1'b0, 16);
+    check_registers("after the core resets with held tags and accesses");
     $display("%0d core resets, %0d sectors discarded, %0d unfinished sectors dropped at the egress", core_resets,
              sectors_discarded, partial_sectors_dropped);
   endtask
@@ -1470,6 +1526,12 @@ module bchd_tb;
     odd_clear_case(2);
     odd_clear_case(3);
     check_registers("after the clear cases");
+
+    // A reset around a status record's arrival, and resets around accesses
+    threshold_sweep(1'b1, THRESHOLD_WINDOW_FIRST, THRESHOLD_WINDOW_LAST);
+    queue_random(30, 5);
+    resets_around_accesses(1'b1, 16);
+    check_registers("after the resets around records and accesses");
   endtask
 
   // Counters move on exactly one engine for a single sector
@@ -1863,6 +1925,409 @@ module bchd_tb;
     check_registers("after random traffic");
   endtask
 
+  // Sectors decoded by each engine, from the SECTORS_e counters
+  task automatic read_sector_counts(output logic [31:0] counts [4]);
+    for (int e = 0; e < 4; e++)
+      axi_read(8'(8'h10 + 16 * e), counts[e]);
+  endtask
+
+  task automatic expect_engine_counts(input logic [31:0] counts_before [4], input int target, input int on_target,
+                                      input string what);
+    logic [31:0] counts_after [4];
+    read_sector_counts(counts_after);
+    for (int e = 0; e < 4; e++)
+      if (counts_after[e] - counts_before[e] != 32'((e == target) ? on_target : 1))
+        fail($sformatf("%s: engines decoded %0d %0d %0d %0d, expected %0d on engine %0d and 1 on each other", what,
+                       counts_after[0] - counts_before[0], counts_after[1] - counts_before[1],
+                       counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+                       on_target, target));
+  endtask
+
+  // The engine that decodes a lone sector on an idle block
+  task automatic lone_sector(input int record, output int engine);
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
+    wait_quiet();
+    read_sector_counts(counts_before);
+    queue_sector(record);
+    wait_quiet();
+    read_sector_counts(counts_after);
+    engine = -1;
+    for (int e = 0; e < 4; e++) begin
+      if (counts_after[e] != counts_before[e]) begin
+        if (engine >= 0 || counts_after[e] != counts_before[e] + 1)
+          fail("SECTORS moved on more than one engine, or by more than one, for a lone sector");
+        engine = e;
+      end
+    end
+    if (engine < 0)
+      fail("no SECTORS counter moved for a lone sector");
+  endtask
+
+  // The plan's engine choice takes the least full-path work, then the most free slots, then a priority that starts
+  // after the last pick. Five full-path sectors from an idle block go to the engines in turn, and the fifth goes
+  // back to the first, which then holds one sector, as do the other two that offer cw_free.
+  task automatic engine_choice_case(inout int last_engine);
+    logic [31:0] counts_before [4];
+    for (int episode = 0; episode < 4; episode++) begin
+      int first;
+      first = (last_engine + 1) % 4;
+      wait_quiet();
+      read_sector_counts(counts_before);
+      for (int i = 0; i < 5; i++)
+        queue_sector(next_record(CLASS_FULL));
+      wait_quiet();
+      expect_engine_counts(counts_before, first, 2, $sformatf("five full-path sectors after a pick of engine %0d",
+                                                       last_engine));
+      last_engine = first;
+    end
+  endtask
+
+  // Two clean sectors on one engine, the second starting while the first streams its last words. Three full-path
+  // sectors ahead of them keep the other engines busier, so both go to the fourth engine, and the gap before the
+  // second one moves its first word across the end of the first one's stream.
+  task automatic slot_reuse_case(inout int last_engine, input int gaps [$]);
+    logic [31:0] counts_before [4];
+    for (int role = 0; role < 4; role++) begin
+      foreach (gaps[i]) begin
+        wait_quiet();
+        read_sector_counts(counts_before);
+        for (int k = 0; k < 3; k++)
+          queue_sector(next_record(CLASS_FULL));
+        queue_sector(next_record(CLASS_CLEAN));
+        queue_sector(next_record(CLASS_CLEAN), -1, 0, gaps[i]);
+        wait_quiet();
+        expect_engine_counts(counts_before, last_engine, 2, $sformatf("three full-path and two clean sectors, gap %0d",
+                                                               gaps[i]));
+      end
+      lone_sector(next_record(CLASS_CLEAN), last_engine);
+    end
+  endtask
+
+  // A status record reaches the ring while REFRESH_THRESHOLD changes, by a write or by an AXI4-Lite reset, at each
+  // cycle of a window around it. The sector is a two-word frame, so its count is 15, and the thresholds 0 and 15 (or
+  // 8 after a reset) disagree about it. IRQ_STATUS bit 1 and out_refresh must come from the same threshold.
+  task automatic threshold_sweep(input bit by_reset, input int first_offset, input int last_offset);
+    int new_count;
+    int old_count;
+    int flip;
+    flip = -1;
+    new_count = 0;
+    old_count = 0;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [31:0] value;
+      logic [3:0] old_threshold;
+      logic [3:0] new_threshold;
+      longint change_edge;
+      longint end_edge;
+      int seq;
+      bit new_applies;
+      wait_quiet();
+      if (by_reset || offset % 2 == 0) begin
+        old_threshold = 4'd0;
+        new_threshold = by_reset ? THRESHOLD_RESET : 4'd15;
+      end else begin
+        old_threshold = 4'd15;
+        new_threshold = 4'd0;
+      end
+      axi_write(ADDR_IRQ_STATUS, 32'h7);
+      axi_write(ADDR_THRESHOLD, 32'(old_threshold));
+      change_edge = next_axi_edge_after(clk_edge + 20 + last_offset);
+      end_edge = change_edge - longint'(offset);
+      seq = started;
+      queue_sector(next_record(CLASS_CLEAN), 2, end_edge);
+      if (by_reset) begin
+        // The domain is in reset from the second axi_clk edge after the pin falls
+        wait_edge(change_edge - 5 + longint'(random_below(2)));
+        assert_axi_reset(1'b1);
+        if (axi_reset_first != change_edge + 2)
+          fail("bench: an AXI4-Lite reset missed its edge");
+        wait_cycles(3 + random_below(4));
+        release_axi_reset(1'b1);
+        wait_axi_ready();
+      end else begin
+        axi_timed(change_edge, ADDR_THRESHOLD, 32'(new_threshold), -1, 8'h00, value);
+      end
+      wait_quiet();
+      if (last_frame_end_edge != end_edge || head <= seq)
+        fail("bench: a timed two-word frame missed its edge");
+      axi_read(ADDR_IRQ_STATUS, value);
+      if (value[1] != delivered_refresh[seq])
+        fail($sformatf("IRQ_STATUS bit 1 is %0d but the sector left with out_refresh %0d (%s %0d cycles after %s)",
+                       value[1], delivered_refresh[seq], by_reset ? "AXI4-Lite reset" : "threshold write", offset,
+                       "its frame end"));
+      new_applies = delivered_refresh[seq] == (new_threshold != 4'd0);
+      if (new_applies) begin
+        if (old_count > 0)
+          fail($sformatf("%s %0d cycles after a frame end applied to its sector, one changed earlier did not",
+                         "the threshold changed", offset));
+        new_count++;
+      end else begin
+        if (old_count == 0)
+          flip = offset;
+        old_count++;
+      end
+    end
+    if (new_count < 2 || old_count < 2)
+      fail($sformatf("bench: the %s window %0d to %0d does not reach two cycles past the record's arrival %s",
+                     by_reset ? "reset" : "write", first_offset, last_offset, "on both sides"));
+    if (by_reset)
+      $display("an AXI4-Lite reset from %0d cycles after the frame end leaves the sector with the old threshold", flip);
+    else
+      $display("a threshold write from %0d cycles after the frame end leaves the sector with the old threshold", flip);
+    axi_write(ADDR_THRESHOLD, 32'(THRESHOLD_RESET));
+    axi_write(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
+  // A core reset in mid-frame while the neighbour holds in_tag over the frame. The rest of the frame is a short frame
+  // with the same tag, which leaves as one uncorrectable sector, and the sectors after it keep their order.
+  task automatic held_tag_reset_case(input int cut_word);
+    logic [31:0] value;
+    logic [11:0] cut_tag;
+    int rest_seq;
+    longint give_up;
+    wait_quiet();
+    hold_tag = 1'b1;
+    queue_sector(next_record(CLASS_FULL));
+    cut_tag = next_tag;
+    queue_sector(next_record(CLASS_SOLVER));
+    queue_sector(next_record(CLASS_CLEAN));
+    queue_sector(next_record(CLASS_FULL));
+    queue_sector(next_record(CLASS_SOLVER));
+    queue_sector(next_record(CLASS_CLEAN));
+    give_up = clk_edge + 2000;
+    while (!(frame_open && expect_tag[frame_seq] == cut_tag && frame_length >= cut_word)) begin
+      @(posedge clk);
+      if (clk_edge > give_up)
+        fail("bench: the frame to be cut never started");
+    end
+    assert_core_reset(1'b1);
+    wait_edge(core_reset_first);
+    rest_seq = started;
+    wait_cycles(1 + random_below(5));
+    release_core_reset(1'b1);
+    wait_quiet();
+    hold_tag = 1'b0;
+    if (head <= rest_seq || expect_tag[rest_seq] != cut_tag || !expect_uncorrectable[rest_seq]
+        || expect_count[rest_seq] != 4'd15)
+      fail($sformatf("the rest of a frame cut at word %0d did not leave as one uncorrectable sector with tag %03h",
+                     cut_word, cut_tag));
+    axi_read(ADDR_IRQ_STATUS, value);
+    if (!value[0] || !value[2] || value[2:0] != status_model)
+      fail($sformatf("IRQ_STATUS is %03b after the rest of a cut frame, expected %03b with bits 0 and 2", value[2:0],
+                     status_model));
+  endtask
+
+  // A core reset at each cycle around a status record's way from the engine into the ring. Nothing of the record
+  // may reach the counters or IRQ_STATUS after the reset. A clean sector sends its record right after its frame end.
+  task automatic record_reset_sweep(input int first_offset, input int last_offset);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      logic [31:0] value;
+      longint end_edge;
+      wait_quiet();
+      end_edge = clk_edge + 200;
+      queue_sector(next_record(CLASS_CLEAN), -1, end_edge);
+      // Registers are reset just after the second edge after the pin falls
+      wait_edge(end_edge + longint'(offset) - 3);
+      assert_core_reset(1'b1);
+      wait_cycles(2 + random_below(3));
+      release_core_reset(1'b1);
+      wait_core_ready();
+      wait_cycles(40);
+      axi_read(ADDR_IRQ_STATUS, value);
+      if (value != 32'd0)
+        fail($sformatf("IRQ_STATUS is %08h after a core reset %0d cycles after a frame end", value, offset));
+      check_cleared($sformatf("core reset %0d cycles after a frame end", offset));
+    end
+  endtask
+
+  // Accesses offered around resets whose pins move anywhere inside a clk cycle. An accepted access gets its response,
+  // unless the AXI4-Lite domain goes into reset before the response is taken, and an access still offered when the
+  // reset ends is accepted then. Nothing is accepted while either domain is in reset (the protocol monitor).
+  task automatic resets_around_accesses(input bit axi_domain, input int trials);
+    int accepted_before;
+    int accepted_after;
+    int dropped;
+    accepted_before = 0;
+    accepted_after = 0;
+    dropped = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      bit is_write;
+      logic [7:0] address;
+      logic [31:0] data;
+      longint accept_edge;
+      longint reset_fall;
+      bit answered;
+      int lead;
+      wait_cycles(20 + random_below(30));
+      is_write = random_below(2) == 1;
+      address = is_write ? ((random_below(2) == 1) ? ADDR_THRESHOLD : ADDR_IRQ_ENABLE) : 8'(4 * random_below(16));
+      data = is_write ? ((address == ADDR_THRESHOLD) ? 32'(random_below(16)) : 32'(random_below(8))) : 32'd0;
+      lead = random_below(14);
+      accept_edge = -1;
+      answered = 1'b0;
+      reset_fall = 0;
+      fork
+        begin
+          longint give_up;
+          axi_acquire();
+          axi_step();
+          if (is_write)
+            present_write(address, data, 4'hF);
+          else
+            present_read(address);
+          give_up = clk_edge + 200;
+          do
+            axi_step();
+          while (!(is_write ? write_taken : read_taken) && clk_edge < give_up);
+          if (!(is_write ? write_taken : read_taken))
+            fail($sformatf("a %s offered around a reset was not accepted within 200 cycles",
+                           is_write ? "write" : "read"));
+          accept_edge = clk_edge;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+          axi_idle_address();
+          if (is_write)
+            write_accepted(address, data, 4'hF);
+          give_up = clk_edge + 40;
+          do
+            axi_step();
+          while (!(is_write ? response_b : response_r) && clk_edge < give_up);
+          answered = is_write ? response_b : response_r;
+          axi_release();
+        end
+        begin
+          wait_cycles(lead);
+          if (axi_domain)
+            assert_axi_reset(1'b1);
+          else
+            assert_core_reset(1'b1);
+          reset_fall = clk_edge;
+          wait_cycles(1 + random_below(8));
+          if (axi_domain)
+            release_axi_reset(1'b1);
+          else
+            release_core_reset(1'b1);
+        end
+      join
+      if (axi_domain)
+        wait_axi_ready();
+      else
+        wait_core_ready();
+      // A response may be dropped only by an AXI4-Lite reset whose domain enters reset by the response's edge
+      if (!answered && !(axi_domain && next_axi_edge_after(reset_fall) + 2 <= accept_edge))
+        fail($sformatf("a %s accepted at edge %0d got no response (%s reset pin fell after edge %0d)",
+                       is_write ? "write" : "read", accept_edge, axi_domain ? "AXI4-Lite" : "core", reset_fall));
+      if (!answered)
+        dropped++;
+      else if (accept_edge <= reset_fall)
+        accepted_before++;
+      else
+        accepted_after++;
+      expect_register(ADDR_THRESHOLD, 32'(threshold_now()), "REFRESH_THRESHOLD after a reset around an access");
+      expect_register(ADDR_IRQ_ENABLE, 32'(enable_model), "IRQ_ENABLE after a reset around an access");
+    end
+    $display("resets of the %s domain around accesses: %0d accepted before the pin fell, %0d after it, %0d dropped",
+             axi_domain ? "axi_clk" : "core", accepted_before, accepted_after, dropped);
+  endtask
+
+  // Status order under contention. A full-path, a solver and a clean sector on three engines send their status
+  // records in the same cycle, while the next frame's dispatch writes its tag to the ring. The full-path sector is
+  // the head, and its record follows its last word. With no, one or two clean sectors after the head, the round
+  // robin serves the head's record first, last or in the middle. A lone full-path and a lone solver sector give the
+  // difference of their record times, since each leaves once its record is in. The clean record and the tag write
+  // are placed by the design's path latencies, and the clean record also a cycle either way.
+  task automatic contention_case(inout int last_engine, input int clean_after_solver, input int tag_gap);
+    int full_record;
+    int solver_record;
+    longint full_delay;
+    longint solver_delay;
+    int fillers [5];
+    int shifts [5];
+    fillers = '{0, 1, 2, 1, 1};
+    shifts = '{0, 0, 0, -1, 1};
+    full_record = next_record(CLASS_FULL);
+    solver_record = next_record(CLASS_SOLVER);
+    lone_sector(full_record, last_engine);
+    full_delay = out_first_edge[head - 1] - last_frame_end_edge;
+    lone_sector(solver_record, last_engine);
+    solver_delay = out_first_edge[head - 1] - last_frame_end_edge;
+    for (int role = 0; role < 4; role++) begin
+      foreach (fillers[i]) begin
+        longint full_end;
+        longint solver_end;
+        longint clean_end;
+        wait_quiet();
+        full_end = clk_edge + 200;
+        solver_end = full_end + full_delay - solver_delay;
+        clean_end = solver_end + longint'(clean_after_solver + shifts[i]);
+        queue_sector(full_record, -1, full_end);
+        repeat (fillers[i])
+          queue_sector(next_record(CLASS_CLEAN));
+        queue_sector(solver_record, -1, solver_end);
+        queue_sector(next_record(CLASS_CLEAN), -1, clean_end);
+        queue_sector(next_record(CLASS_SOLVER), -1, 0, tag_gap - shifts[i]);
+        wait_quiet();
+        if (last_frame_end_edge < clean_end)
+          fail("bench: a timed frame end of the contention case missed its edge");
+      end
+      lone_sector(next_record(CLASS_CLEAN), last_engine);
+    end
+  endtask
+
+  // Runs added for the ordering model's bench cases
+  task automatic test_ordering();
+    int engine;
+    int gaps [$];
+    watchdog_limit = 300000;
+
+    // Engine choice, from a known rotation
+    lone_sector(next_record(CLASS_CLEAN), engine);
+    engine_choice_case(engine);
+
+    // Record last: the egress waits on a lone full-path sector, whose record follows its last word
+    lone_sector(next_record(CLASS_FULL), engine);
+    lone_sector(next_record(CLASS_UNCORRECTABLE), engine);
+
+    // Short frames among codewords
+    queue_sector(next_record(CLASS_FULL));
+    queue_sector(next_record(CLASS_CLEAN));
+    queue_sector(next_record(CLASS_SOLVER), 3);
+    queue_sector(next_record(CLASS_SOLVER));
+    queue_sector(next_record(CLASS_FULL), 1);
+    queue_sector(next_record(CLASS_CLEAN));
+    queue_sector(next_record(CLASS_FULL));
+    wait_quiet();
+
+    // Status records of three engines and a tag write in one cycle
+    contention_case(engine, CLEAN_AFTER_SOLVER, TAG_GAP);
+
+    // A buffer slot refilled among its sector's last words, which the gaps of 127 to 132 cycles between the two
+    // frames do in simulation
+    gaps = '{126, 129, 132};
+    slot_reuse_case(engine, gaps);
+
+    // Threshold written around a status record
+    threshold_sweep(1'b0, THRESHOLD_WINDOW_FIRST, THRESHOLD_WINDOW_LAST);
+    check_registers("after the ordering cases");
+  endtask
+
+  // More than 512 sectors on every engine, to reach bit 9 of the SECTORS counters
+  task automatic test_long();
+    logic [31:0] counts [4];
+    watchdog_limit = 400000;
+    for (int i = 0; i < LONG_SECTORS; i++)
+      queue_sector(next_record(CLASS_CLEAN));
+    wait_quiet();
+    check_registers("after the long run");
+    read_sector_counts(counts);
+    for (int e = 0; e < 4; e++)
+      if (counts[e] <= 32'd512)
+        fail($sformatf("bench: engine %0d decoded only %0d of %0d sectors, 513 are needed on each", e, counts[e],
+                       LONG_SECTORS));
+  endtask
+
   // Main sequence
   initial begin : main
     int seed;
@@ -1979,6 +2444,8 @@ module bchd_tb;
       "registers": test_registers();
       "errors": test_errors();
       "random": test_random();
+      "ordering": test_ordering();
+      "long": test_long();
       default: fail($sformatf("bench: unknown test '%s'", test_name));
     endcase
 

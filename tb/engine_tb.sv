@@ -300,6 +300,7 @@ module engine_tb;
   int stat_ready_percent;
   bit dec_hold_low;
   bit stat_hold_low;
+  bit ready_waits_for_valid;
 
   task automatic drive_idle();
     cw_valid = 1'b0;
@@ -321,15 +322,18 @@ module engine_tb;
     stat_ready_percent = 100;
     dec_hold_low = 1'b0;
     stat_hold_low = 1'b0;
+    ready_waits_for_valid = 1'b0;
     reset_epoch = 0;
     sending = 1'b0;
     sending_word = -1;
   endtask
 
-  // Readies change on the falling edge, like every other input
+  // Readies change on the falling edge, like every other input. A consumer may also raise a ready only while it
+  // sees the matching valid, so no output may wait for its ready before it is offered.
   always @(negedge clk) begin
-    dec_ready <= !dec_hold_low && ($urandom_range(99) < dec_ready_percent);
-    stat_ready <= !stat_hold_low && ($urandom_range(99) < stat_ready_percent);
+    dec_ready <= !dec_hold_low && ($urandom_range(99) < dec_ready_percent) && (dec_valid || !ready_waits_for_valid);
+    stat_ready <= !stat_hold_low && ($urandom_range(99) < stat_ready_percent)
+                  && (stat_valid || !ready_waits_for_valid);
   end
 
   // Monitor
@@ -634,10 +638,11 @@ module engine_tb;
       if (edges_since_release > 4)
         check_hints();
 
-      // Progress watchdog, which counts only cycles with both readies high
+      // Progress watchdog, which counts cycles with both readies high, and cycles with nothing offered to a consumer
+      // that waits for valid
       if ((dec_valid && dec_ready) || (stat_valid && stat_ready)) begin
         stall_cycles = 0;
-      end else if (dec_ready && stat_ready) begin
+      end else if ((dec_ready && stat_ready) || (ready_waits_for_valid && !dec_valid && !stat_valid)) begin
         int waiting;
         waiting = 0;
         for (int s = 0; s < SLOTS; s++)
@@ -957,6 +962,21 @@ module engine_tb;
       end
     join
     wait_idle();
+
+    // Readies raised only in answer to a valid
+    records.delete();
+    for (int i = 0; i < 18; i++)
+      records.push_back((i % 3 == 2) ? random_record(SET_FULL) : random_record((i % 3 == 0) ? SET_CLEAN : SET_SOLVER));
+    ready_waits_for_valid = 1'b1;
+    dec_ready_percent = 60;
+    stat_ready_percent = 60;
+    send_list(records);
+    wait_idle();
+    send(random_record(SET_CLEAN));
+    wait_idle();
+    send(random_record(SET_MALFORMED));
+    wait_idle();
+    ready_waits_for_valid = 1'b0;
     dec_ready_percent = 100;
     stat_ready_percent = 100;
   endtask
@@ -1147,6 +1167,8 @@ module engine_tb;
     min_slots_free = idle_slots;
     if (idle_slots == 0)
       fail("cw_slots_free is 0 in an idle engine with cw_free high");
+    if (idle_slots != 7)
+      fail($sformatf("cw_slots_free is %0d in an idle engine, 7 expected", idle_slots));
     $display("idle engine: cw_slots_free %0d", idle_slots);
 
     case (test)
