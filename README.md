@@ -24,6 +24,8 @@ are the next work.
 | Top's own cells | estimate 12,000, limit 24,000 | 7,811 logic cells, 9,120 placed | r01, r03 |
 | Block cells | about 82,000 | 75,484 placed, before clock trees | r03, `b9f291e` |
 | Outline | 2.5:1, channels at most 40 um | top 3,990 x 1,595 um, engine 985 x 1,176 um, channels 13 um | r03, `b9f291e` |
+| Mutants caught, top | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, `3aab5b2` |
+| Mutants caught, engine | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, `3aab5b2` |
 | Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes | CI |
 | Setup and hold at sign-off, both corners | 0 ns slack | not run | |
 | Static IR drop | 1.5% a level, 3% a rail | not run | |
@@ -32,12 +34,16 @@ are the next work.
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and vectors, the ordering models, the full-size RTL at both
-levels, both testbenches with coverage and mutants from the sign-off command, constraints by mode, the kit set-up,
-and placement of both levels on their floorplans within 5% of the period.
+levels, both testbenches with the sign-off command's mutant check, constraints by mode, the kit set-up, and placement
+of both levels on their floorplans within 5% of the period. The sign-off command's coverage check (90% of lines and branches)
+passed at both levels once, on the RTL before BM was folded, and is not yet part of CI.
 
 Open: clock trees, scan stitching, routing, GDS, timing views of the engine, flat timing, IR drop and the full
-sign-off run, and the AXI4-Lite ready path at the top (-0.15 ns at placement, run r03). `signoff/pending` lists what the sign-off command still
-fails.
+sign-off run, and the AXI4-Lite ready path at the top (-0.15 ns at placement, run r03). The sign-off command has so
+far run only its function and early checks, which pass, so `signoff/pending` has no rows yet. Five mutants at the
+top and four in the engine survive: one needs an engine to hold more than four sectors, which the top's pins cannot
+force (the engine bench does), one needs 2^18 corrected bits, and the others change only timing or are equivalent
+in practice.
 
 ## Tools
 
