@@ -1,11 +1,11 @@
-# The README's test command: function sign-off of both levels, the engine through global placement,
-# early sign-off of both levels and the floorplan check
+# The README's test command: function sign-off of both levels with coverage, the four-state check, the engine
+# through global placement, early sign-off of both levels and the floorplan check
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= $(THREADS)
 
-test: model-test kit-test function early check-floorplan-engine
+test: model-test kit-test function coverage xcheck xcheck-selftest early check-floorplan-engine
 	@echo "test: PASS"
 
 function:

@@ -1086,7 +1086,57 @@ module engine_tb;
     $display("cw_free rose at most %0d cycles after the engine left reset", worst_reset_to_free);
   endtask
 
-  // Errors in the parity words and the last word, pad bits, and roots beyond the shortened code
+  // Error patterns with S1 zero, built from sums of three powers of alpha that vanish. The closed form needs S1, so
+  // these sectors must take the full path and still be corrected.
+  localparam int FIELD_ORDER = 8191;
+  localparam int FIELD_POLYNOMIAL = 'h201b;
+  int field_exp [FIELD_ORDER];
+  int field_log [FIELD_ORDER + 1];
+
+  function automatic void build_field();
+    int value = 1;
+    for (int i = 0; i < FIELD_ORDER; i++) begin
+      field_exp[i] = value;
+      field_log[value] = i;
+      value = value << 1;
+      if (value >= FIELD_ORDER + 1)
+        value = value ^ FIELD_POLYNOMIAL;
+    end
+  endfunction
+
+  function automatic bit listed(input int bits[$], input int bit_index);
+    foreach (bits[i])
+      if (bits[i] == bit_index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Adds three stream bits whose degrees (4251 - bit) add up to zero as powers of alpha, the first at first_degree
+  function automatic void add_zero_sum(inout int bits[$], input int first_degree);
+    int first_bit = CODE_BITS - 1 - first_degree;
+    for (int second = first_degree + 1; second < CODE_BITS; second++) begin
+      int third = field_log[field_exp[first_degree] ^ field_exp[second]];
+      int second_bit = CODE_BITS - 1 - second;
+      int third_bit = CODE_BITS - 1 - third;
+      if (third < CODE_BITS && third != first_degree && !listed(bits, first_bit) && !listed(bits, second_bit)
+          && !listed(bits, third_bit)) begin
+        bits.push_back(first_bit);
+        bits.push_back(second_bit);
+        bits.push_back(third_bit);
+        return;
+      end
+    end
+    abandon($sformatf("no three degrees from %0d with a zero sum", first_degree));
+  endfunction
+
+  function automatic int zero_s1_record(input int base, input int first_degrees[$]);
+    int bits[$];
+    foreach (first_degrees[i])
+      add_zero_sum(bits, first_degrees[i]);
+    return derive(set_record(SET_CLEAN, base), bits, 4'h0);
+  endfunction
+
+  // Errors in the parity words and the last word, pad bits, roots beyond the shortened code, and S1 zero
   task automatic test_parity();
     int records[$];
     int model_cases = 0;
@@ -1132,6 +1182,12 @@ module engine_tb;
     send_list(records);
     wait_idle();
     $display("parity cases: %0d from the vector files, %0d derived", model_cases, records.size() - model_cases);
+
+    build_field();
+    send_list({zero_s1_record(0, {0}), zero_s1_record(1, {100}), zero_s1_record(2, {2000, 3000}),
+               zero_s1_record(3, {500, 1500, 2500, 3500})});
+    wait_idle();
+    $display("S1 zero cases: 3, 3, 6 and 12 errors");
   endtask
 
   // Run
