@@ -1,4 +1,5 @@
-# Floorplan and scan check of a placed level, run by openroad with LEVEL, BUILD_DIR, PLATFORM_DIR and NETLIST set
+# Floorplan and scan check of a placed or final level, run by openroad with LEVEL, BUILD_DIR, PLATFORM_DIR and NETLIST
+# set, and ODB for a database other than the placed one
 
 set failures 0
 
@@ -40,7 +41,12 @@ source $root/flow/lib/plan.tcl
 source [need_file $root/flow/$level/setup.tcl]
 set netlist [need_file $::env(NETLIST)]
 set scan_odb [need_file [file join $::env(BUILD_DIR) scan.odb]]
-set place_odb [need_file [file join $::env(BUILD_DIR) place.odb]]
+if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
+  set place_odb [need_file $::env(ODB)]
+} else {
+  set place_odb [need_file [file join $::env(BUILD_DIR) place.odb]]
+}
+puts "INFO database $place_odb"
 
 read_db $place_odb
 read_liberty [need_file [file join $::env(PLATFORM_DIR) lib sg13g2_stdcell_slow_1p08V_125C.lib]]
@@ -99,9 +105,13 @@ if {$level eq "bchd_engine"} {
   set used [expr {$area / $core_area}]
   result [expr {abs($used - 0.52) <= 0.02}] utilization \
     [format "%.1f%% of %.0f um2 with scan flops, before repair (52 +-2)" [expr {100 * $used}] $core_area]
+  # Fill and decap cells (CORE SPACER) are left out, so the figure holds for the final database too
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   puts [format "INFO utilization after scan and placement: %.1f%%" [expr {100 * $area / $core_area}]]
@@ -283,9 +293,9 @@ if {$level eq "bchd_engine"} {
   check_group clock $clock south 1 $die_x0 $die_x1
   check_group dec_stat $out south 1 $die_x0 $die_x1
   if {[llength $scan] && [llength $cw] && [llength $clock] && [llength $out]} {
-    result [expr {[lindex [span $scan] 1] < [lindex [span $cw] 0] && [lindex [span $cw] 1] < [lindex [span $clock] 0] &&
-                  [lindex [span $clock] 1] < [lindex [span $out] 0]}] pins/sides \
-      "scan, then cw_, then clk and rst_n, then dec_ and stat_, west to east"
+    result [expr {[lindex [span $scan] 1] < [lindex [span $clock] 0] && [lindex [span $clock] 1] < [lindex [span $cw] 0] &&
+                  [lindex [span $cw] 1] < [lindex [span $out] 0]}] pins/sides \
+      "scan, then clk and rst_n, then cw_, then dec_ and stat_, west to east"
   }
 
   # Banks face to face at the north end, bank 0 at the edge with its pins down
@@ -331,6 +341,42 @@ if {$level eq "bchd_engine"} {
       set previous $box
     }
     result $ok macros/engines $detail
+
+    # Channels between the engines, and the band under the engine row
+    lassign $channel_range channel_min channel_max
+    set engine_row [lsort -integer -index 0 [lmap engine $engines {list [[$engine getBBox] xMin] $engine}]]
+    set engine_row [lmap pair $engine_row {lindex $pair 1}]
+    for {set index 1} {$index < [llength $engine_row]} {incr index} {
+      set west [lindex $engine_row [expr {$index - 1}]]
+      set east [lindex $engine_row $index]
+      set west_box [$west getBBox]
+      set east_box [$east getBBox]
+      set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+      result [expr {$gap >= $channel_min - 1e-6 && $gap <= $channel_max + 1e-6}] channels/[$west getName]-[$east getName] \
+        [format "%.2f um (%.0f to %.0f um)" $gap $channel_min $channel_max]
+      set x0 [$west_box xMax]
+      set x1 [$east_box xMin]
+      set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+      set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+      set inside {}
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          lappend inside [$inst getName]
+        }
+      }
+      set detail "[llength $inside] instances inside"
+      if {[llength $inside] > 0} {
+        append detail ", first: [lrange $inside 0 4]"
+      }
+      result [expr {[llength $inside] == 0}] channels/[$west getName]-[$east getName]/plain $detail
+    }
+    set west_end [microns [expr {[[[lindex $engine_row 0] getBBox] xMin] - [$core xMin]}]]
+    set east_end [microns [expr {[$core xMax] - [[[lindex $engine_row end] getBBox] xMax]}]]
+    puts [format "INFO channels/ends: engine row %.2f um from the core's west edge and %.2f um from its east edge" \
+      $west_end $east_end]
+    set band [microns [expr {[tcl::mathfunc::min {*}[lmap engine $engines {[$engine getBBox] yMin}]] - [$core yMin]}]]
+    result [expr {$band >= $top_band}] channels/band [format "%.2f um under the engines (at least %.0f um)" $band $top_band]
 
     # Ring and banks in a row along the south, pins north, in order west to east
     set row [concat $rings $banks]
