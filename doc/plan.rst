@@ -171,9 +171,12 @@ macros. AXI4-Lite, the interrupt, ``axi_clk``, ``axi_rst_n`` and the test ports 
 
 Inside an engine the two macros stand face to face at the north end. Bank 0 is at the north edge with its pins down
 and bank 1 is mirrored below it with its pins up, so both read ports and both write ports meet in one memory band
-between them. A logic column of about 280 um east of the macros joins the band to the south region, where the
-syndrome, solver, BM and Chien units sit near the pins. The XOR-heavy syndrome and Chien units stay out of the band and
-the column, since the macros block Metal1 to Metal4 beside them.
+between them. A logic column of 245 um east of the macros and a 30 um routing channel west of them join the band to
+the south region, where the syndrome, solver, BM and Chien units sit. The macros block Metal2 and Metal4 over their
+whole area, so every vertical net from the band must pass through the column or the channel. The XOR-heavy syndrome
+and Chien units are fenced into the south end. The ``cw_``, ``dec_`` and ``stat_`` pins lie on the south edge under the
+column, which keeps the write and read paths of the banks next to their only way south. The scan pins are at the
+west end and ``clk`` and ``rst_n`` in the middle, under the root of the engine's tree.
 
 The first estimate, before synthesis, was an engine of 301,300 um2 of macros and about 330,000 um2 of cells, a core
 of 1.21 mm2 at 52% utilization (about 1,000 um by 1,210 um), and a die of about 4,120 by 1,650 um with a 410 um band

@@ -4,4 +4,5 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+set scan_en_held 1
 source [file join [file dirname [info script]] flow.sdc]

@@ -1,5 +1,4 @@
 # BCHD decoder engine, functional clock and budgets for place and route
-# scan_en is left free here, so that repair also sees the shift paths; func.sdc holds it at 0.
 
 # test_mode only selects the reset bypass and opens the clock gates. Its paths through the reset logic exist in shift
 # mode alone, with a 10 ns budget, so it is held at 0 here to keep repair from chasing them against functional budgets.
@@ -13,3 +12,10 @@ set input_ns 3.5
 set output_ns 3.5
 
 source [file join [file dirname [info script]] bchd_engine.sdc]
+
+# scan_en switches only in shift mode, which gives it 30 ns. The flow times it from the clock edge within one functional
+# cycle instead of the 3.5 ns pin budget, so repair builds its tree for the shift paths without chasing a budget that
+# never applies. func.sdc holds scan_en at 0 and keeps the pin budget.
+if {![info exists scan_en_held]} {
+    set_input_delay {*}$core -max 0.0 [get_ports scan_en]
+}

@@ -112,3 +112,7 @@ puts [format "fence: %d instances of %s at the west end, %.0f um wide" [llength 
 # Rows, cut under the engines, the macros and their halos. The channels between the
 # engines are left without rows, since a rail there would meet no strap.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_max
+
+# A tie cell for each constant pin, since one cell drove 223 pins of a bank
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI

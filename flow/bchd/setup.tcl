@@ -5,7 +5,12 @@ set netlist [env_or NETLIST build/bchd/synth/synth.v]
 set sdc [env_or SDC constraints/bchd/flow.sdc]
 set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition bchd_engine
-set abstracts [list [env_or ENGINE_LEF build/bchd_engine/bchd_engine.lef]]
+set engine_views [env_or ENGINE_VIEWS build/bchd_engine/views]
+set abstracts [list [env_or ENGINE_LEF $engine_views/bchd_engine.lef]]
+
+# The engine is timed by its own views from the clock tree on
+set partition_views [list $engine_views/bchd_engine_CORNER.lib]
+set needs_views {clock repair route eco final}
 
 # Floorplan
 set core_margin {4.8 3.78}
@@ -29,6 +34,8 @@ set west_pins {axi_clk axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out
 # Scan, ten chains at the pins, eight of them through the engines
 set scan_chains 10
 set scan_chains_inside 8
+set scan_chain_clocks {clk {8} axi_clk {9}}
+set sync_first_stage {*/sync_stage\[0\]*}
 
 # Routing
 set signal_layers {Metal2 Metal5}
@@ -37,3 +44,20 @@ set supply_pin_layer TopMetal1
 # Placement
 set place_density 0.6
 set timing_driven 1
+set routability_driven 0
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+
+# Clock tree. The engines' clock pins go on the tree earlier by their own registers' mean arrival.
+set clock_cluster_size 6
+set main_clock clk
+set balanced_clocks {axi_clk}
+set clock_buffer_distance 100
+set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine_views/bchd_engine_slow.latency]]]
+
+# Repair
+set setup_margin 0.05
+set hold_margin 0.05
+set eco_hold_margin 0.1
+
+# Views
+set view_sdc constraints/bchd/flow.sdc

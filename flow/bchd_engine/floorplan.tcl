@@ -23,7 +23,7 @@ set site_width 0.48
 # the top's outline must keep its band under the engines, so the width grows until
 # both hold. The height then gives the utilization.
 lassign $channel_range channel_min channel_max
-set die_min [expr {[snap_up [expr {$bank_width + $macro_halo + $column_width}] $site_width] + 2 * $margin_x}]
+set die_min [expr {[snap_up [expr {$west_channel + $bank_width + $macro_halo + $column_width}] $site_width] + 2 * $margin_x}]
 set straps [expr {int(ceil(($die_min + $channel_min) / $strap_pitch - 1e-9))}]
 set fits 0
 while {!$fits} {
@@ -64,11 +64,13 @@ initialize_floorplan -site CoreSite \
 make_cell_tracks
 
 # Banks, face to face at the north end: bank 0 at the edge with its pins down,
-# bank 1 mirrored below it with its pins up, so both ports meet in one band.
+# bank 1 mirrored below it with its pins up, so both ports meet in one band. A
+# channel west of the banks gives nets from the band a way south besides the column.
 set bank0_y [expr {$margin_y + [snap [expr {$core_height - $bank_height}] $row_height]}]
 set bank1_y [expr {$margin_y + [snap [expr {$bank0_y - $margin_y - $band_height - $bank_height}] $row_height]}]
-place_fixed [lindex $banks 0] $margin_x $bank0_y R0
-place_fixed [lindex $banks 1] $margin_x $bank1_y MX
+set bank_x [expr {$margin_x + [snap $west_channel $site_width]}]
+place_fixed [lindex $banks 0] $bank_x $bank0_y R0
+place_fixed [lindex $banks 1] $bank_x $bank1_y MX
 foreach bank $banks {
   set_halo $bank $macro_halo
 }
@@ -122,4 +124,8 @@ foreach group $pin_groups {
 check_pins_placed
 
 # Rows, cut under the banks and their halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 40.0
+
+# A tie cell for each constant pin, since one cell drove 223 pins of a bank
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI

@@ -11,31 +11,52 @@ set utilization 0.52
 set core_margin {4.8 3.78}
 set macro_halo 15.0
 set band_height 90.0
-set column_width 275.0
+set column_width 245.0
 set south_min 200.0
 set xor_units {u_syndrome* u_chien*}
 set xor_density 0.5
+set west_channel 30.0
 
 # Pins, all on the south edge, west to east, each group in port-list order. The scan
 # pins take the west end, nearest the top's scan pins on its west edge, and clk and
-# rst_n sit in the middle between the cw_ and dec_ groups, under the tree's root.
+# rst_n sit in the middle, under the tree's root. The data pins lie under the column
+# beside the banks, where the units that write and read the banks are kept.
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_groups {
   {south 0.03 0.08 {scan_* test_mode}}
-  {south 0.10 0.44 {cw_*}}
   {south 0.48 0.50 {clk rst_n}}
-  {south 0.54 0.96 {dec_* stat_*}}
+  {south 0.73 0.84 {cw_*}}
+  {south 0.86 0.99 {dec_* stat_*}}
 }
 
 # Scan, two chains of their own
 set scan_chains 2
 set scan_chains_inside 0
+set scan_chain_clocks {clk {0 1}}
+set sync_first_stage {*/sync_stage\[0\]*}
 
 # Routing
 set signal_layers {Metal2 Metal5}
 set supply_pin_layer TopMetal1
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # Placement
-set place_density 0.65
+set place_density 0.56
 set timing_driven 1
+set routability_driven 1
+
+# Clock tree
+set clock_cluster_size 6
+set main_clock clk
+set balanced_clocks {}
+set clock_buffer_distance 100
+set macro_clock_latency {}
+
+# Repair
+set setup_margin 0.05
+set hold_margin 0.05
+set eco_hold_margin 0.1
+
+# Views
+set view_sdc constraints/bchd_engine/flow.sdc

@@ -13,7 +13,23 @@ proc fail {message} {
 }
 
 proc stage_path {stage} {
+  if {$stage eq "final"} {
+    return [file join $::build_dir final final.odb]
+  }
   return [file join $::build_dir $stage.odb]
+}
+
+proc read_text {path} {
+  if {![file exists $path]} {
+    if {[info exists ::stage] && [info exists ::needs_views] && $::stage in $::needs_views} {
+      fail "missing $path"
+    }
+    return 0
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
 }
 
 # Libraries
@@ -25,10 +41,48 @@ proc platform_file {kind name} {
   return $path
 }
 
+# Slow corner for setup, fast for hold; each partition brings its own view of each corner.
+# The views of a partition are written at the typical corner too.
+set view_corners {
+  slow {sg13g2_stdcell slow_1p08V_125C macros slow_1p08V_125C}
+  typ {sg13g2_stdcell typ_1p20V_25C macros typ_1p20V_25C}
+  fast {sg13g2_stdcell fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+set corner_files [dict filter $view_corners key slow fast]
+
 proc read_libraries {} {
-  foreach lib [concat sg13g2_stdcell $::macro_masters] {
-    read_liberty [platform_file lib ${lib}_$::corner.lib]
+  define_corners {*}[dict keys $::corner_files]
+  dict for {corner files} $::corner_files {
+    read_liberty -corner $corner [platform_file lib sg13g2_stdcell_[dict get $files sg13g2_stdcell].lib]
+    foreach master $::macro_masters {
+      read_liberty -corner $corner [platform_file lib ${master}_[dict get $files macros].lib]
+    }
+    foreach view [partition_views $corner] {
+      read_liberty -corner $corner $view
+    }
   }
+}
+
+# Cells that repair must not pick, as in the platform
+proc set_flow_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# A partition's timing views exist once it is routed; before that it is timed as a black box
+proc partition_views {corner} {
+  if {![info exists ::partition_views]} {
+    return {}
+  }
+  set views {}
+  foreach pattern $::partition_views {
+    set view [string map [list CORNER $corner] $pattern]
+    if {[file exists $view]} {
+      lappend views $view
+    } elseif {[info exists ::needs_views] && $::stage in $::needs_views} {
+      fail "missing partition view $view"
+    }
+  }
+  return $views
 }
 
 proc read_physical {} {
@@ -208,11 +262,109 @@ proc place_pin_row {pins side from to} {
   }
 }
 
-# Flops, memories aside
+# Buffers that repair and the tree builder add join no group, and the legalizer can
+# then find no site for one that lands inside an exclusive region or over a macro
+# that such a region surrounds. A new cell joins a group when it lies inside the
+# group's region or when every cell that it connects to is a member.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set ::placed_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [region_of_location $block $inst]
+    if {$group eq ""} {
+      set group [group_of_neighbours $inst]
+    }
+    if {$group eq "" && [over_macro $block $inst]} {
+      set group [nearest_region_group $block $inst]
+    }
+    if {$group ne ""} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "regions: $joined new cells joined a group"
+}
+
+proc region_of_location {block inst} {
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex $groups 0]
+      }
+    }
+  }
+  return ""
+}
+
+proc over_macro {block inst} {
+  lassign [$inst getLocation] x y
+  foreach macro $::placed_macros {
+    set box [$macro getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_region_group {block inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE" || [llength [$region getGroups]] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+      set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+      if {$dx + $dy < $best_distance} {
+        set best [lindex [$region getGroups] 0]
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+  }
+  return $best
+}
+
+proc group_of_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      set group [$neighbour getGroup]
+      if {$group eq "NULL"} {
+        return ""
+      }
+      if {$group ni $found} {
+        lappend found $group
+      }
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+# Flops, macros and partitions aside
 proc flops {} {
   set found {}
   foreach cell [all_registers -edge_triggered -cells] {
-    if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       lappend found $cell
     }
   }

@@ -1,4 +1,4 @@
-# Global placement, shared by both levels
+# Global placement and scan stitching, shared by both levels
 
 set faults [read_sdc_checked $sdc]
 incr faults [check_constrained]
@@ -9,14 +9,31 @@ if {$faults > 0} {
 
 source [platform_file "" setRC.tcl]
 set_routing_layers -signal [join $signal_layers -]
+set placement_options {}
 if {$timing_driven} {
-  global_placement -density $place_density -timing_driven
-} else {
-  global_placement -density $place_density
+  lappend placement_options -timing_driven
 }
+if {$routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement -density $place_density {*}$placement_options
+
+# Cells of the exclusive regions can end the global placement over a macro, so they
+# are legalized before repair puts buffers between them. Timing-driven placement has
+# already added some.
+join_regions
+detailed_placement
+
+source $flow_dir/lib/stitch.tcl
+if {[check_constrained] > 0} {
+  fail "unconstrained endpoints after scan stitching"
+}
+
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement
+global_connect
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format end

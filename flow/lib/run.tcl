@@ -10,11 +10,15 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set build_dir $::env(BUILD_DIR)
 set platform_dir [env_or PLATFORM_DIR build/platform/ihp-sg13g2]
-set corner slow_1p08V_125C
 source $flow_dir/$level/setup.tcl
+
+# Trial runs change settings here, never the committed flow
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  eval $::env(FLOW_OVERRIDES)
+}
 set_thread_count [env_or THREADS 4]
 
-set stages {floorplan scan grid place clock eco}
+set stages {floorplan scan grid place clock repair route eco final}
 set index [lsearch -exact $stages $stage]
 if {$index < 0} {
   fail "unknown stage $stage"
@@ -25,6 +29,9 @@ if {$index == 0} {
   read_db [stage_path [lindex $stages [expr {$index - 1}]]]
 }
 read_libraries
+if {$index > 0} {
+  set_flow_dont_use
+}
 
 set script $flow_dir/$level/$stage.tcl
 if {![file exists $script]} {
@@ -32,4 +39,8 @@ if {![file exists $script]} {
 }
 source $script
 
-write_db [stage_path $stage]
+# A stage that extracts parasitics writes its database before, since extraction drops
+# the router's patches
+if {![info exists stage_written]} {
+  write_db [stage_path $stage]
+}

@@ -1,0 +1,47 @@
+# Final database and its views, shared by both levels
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set faults [check_cells]
+incr faults [check_supplies]
+
+# check_supplies passes cells whose supply pins are on no net at all
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+puts "final: $floating supply pins on no net"
+incr faults $floating
+if {$faults > 0} {
+  fail "$faults faults in the final database"
+}
+
+set final_dir [file join $build_dir final]
+file mkdir $final_dir
+write_db [stage_path $stage]
+set stage_written 1
+write_def [file join $final_dir final.def]
+write_verilog [file join $final_dir final.v]
+write_verilog -include_pwr_gnd [file join $final_dir final_pg.v]
+write_sdc -no_timestamp [file join $final_dir final.sdc]
+
+# Parasitics of each corner, the slow one with maximum RC and the fast with minimum
+define_process_corner -ext_model_index 0 X
+foreach {corner factor} {slow 1.11 typ 1.0 fast 0.89} {
+  extract_parasitics -ext_model_file [platform_file "" rcx_patterns.rules]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef [file join $final_dir $corner.spef]
+}
+
+# Timing of the final wires, setup at the slow corner and hold at the fast
+read_spef -corner slow [file join $final_dir slow.spef]
+read_spef -corner fast [file join $final_dir fast.spef]
+report_worst_slack -max -corner slow
+report_worst_slack -min -corner fast
+report_tns
