@@ -32,8 +32,8 @@ pnr_inputs_grid = flow/$(1)/grid.tcl
 pnr_inputs_place = flow/lib/place.tcl flow/lib/stitch.tcl $(PNR_SDC_$(1))
 pnr_inputs_clock = flow/lib/clock.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_repair = flow/lib/repair.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
-pnr_inputs_route = flow/lib/route.tcl $(wildcard flow/lib/partition_antennas.tcl) $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
-pnr_inputs_eco = flow/lib/eco.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
+pnr_inputs_route = flow/lib/route.tcl flow/lib/routing.tcl $(wildcard flow/lib/partition_antennas.tcl) $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
+pnr_inputs_eco = flow/lib/eco.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_final = flow/lib/final.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 
 PNR_NETLIST_bchd_engine := $(ENGINE_NETLIST)

@@ -18,10 +18,10 @@ source [file join [file dirname [info script]] bchd.sdc]
 # never applies. func.sdc holds scan_en at 0 and keeps the pin budget.
 #
 # scan_en also crosses the die to the far engine, 3.5 mm away, and then fans out inside it, which takes more than one
-# functional cycle. A shift cycle is 40 ns, more than four functional cycles, so the flow gives it four; shift mode
-# times it at its own period.
+# functional cycle. A shift cycle is 40 ns, more than four functional cycles, so the flow gives it four on clk; shift
+# mode times it at its own period. The registers on axi_clk sit beside the pin and keep one axi_clk cycle.
 if {![info exists scan_en_held]} {
     set_input_delay {*}$core -max 0.0 [get_ports scan_en]
-    set_multicycle_path 4 -setup -from [get_ports scan_en]
-    set_multicycle_path 3 -hold -from [get_ports scan_en]
+    set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 3 -hold -from [get_ports scan_en] -to [get_clocks clk]
 }

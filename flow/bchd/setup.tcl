@@ -37,17 +37,19 @@ set scan_chains_inside 8
 set scan_chain_clocks {clk {8} axi_clk {9}}
 set sync_first_stage {*/sync_stage\[0\]*}
 
-# Routing
+# Routing. The band under the engines carries the engines' buses east and west on
+# Metal3 and Metal5, which overflowed at the engine's reserves and routed with these.
 set signal_layers {Metal2 Metal5}
 set supply_pin_layer TopMetal1
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 
 # Placement
 set place_density 0.6
 set timing_driven 1
 set routability_driven 0
-set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
-# Clock tree. The engines' clock pins go on the tree earlier by their own registers' mean arrival.
+# Clock tree. The engines' clock pins go on the tree earlier by their own registers'
+# mean arrival, and axi_clk is balanced to clk.
 set clock_cluster_size 6
 set main_clock clk
 set balanced_clocks {axi_clk}

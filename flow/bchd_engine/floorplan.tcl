@@ -53,7 +53,7 @@ if {$core_height < $stack_height} {
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, utilization %.2f" $cell_area $macro_area $utilization]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, column %.2f um" \
-  $core_width $core_height $die_width $die_height [expr {$core_width - $bank_width - $macro_halo}]]
+  $core_width $core_height $die_width $die_height [expr {$core_width - $west_channel - $bank_width - $macro_halo}]]
 puts [format "outline: engine pitch at the top %d straps (%.2f um), channel %.2f um, top %.2f um wide, band %.2f um" \
   $straps $pitch $channel $top_width [expr {$top_height - $die_height}]]
 puts [format "outline: utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -90,10 +90,13 @@ proc tree_buffers {net} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]] ||
-            [regexp {^clkbuf_(macro|trunk|pad)_} [$inst getName]]} {
+            [regexp {^clkbuf_(macro|trunk)_} [$inst getName]]} {
           continue
         }
-        lappend found $inst
+        # Root delay buffers are passed through, never fed from
+        if {![string match clkbuf_pad_* [$inst getName]]} {
+          lappend found $inst
+        }
         lappend next [[$inst findITerm X] getNet]
       }
     }

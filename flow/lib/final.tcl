@@ -42,6 +42,8 @@ foreach {corner factor} {slow 1.11 typ 1.0 fast 0.89} {
 # Timing of the final wires, setup at the slow corner and hold at the fast
 read_spef -corner slow [file join $final_dir slow.spef]
 read_spef -corner fast [file join $final_dir fast.spef]
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+report_checks -path_delay max -corner slow -format end -group_path_count 3
+report_checks -path_delay min -corner fast -format end -group_path_count 3
+report_worst_slack -max
+report_worst_slack -min
 report_tns

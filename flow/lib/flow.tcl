@@ -262,6 +262,35 @@ proc place_pin_row {pins side from to} {
   }
 }
 
+# Inputs that buffer_ports left without a buffer of their own, clocks aside
+proc buffer_held_inputs {} {
+  set block [ord::get_db_block]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "input_$name"]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    puts "place: buffer [$buffer getName] on input [$bterm getName]"
+  }
+}
+
 # Buffers that repair and the tree builder add join no group, and the legalizer can
 # then find no site for one that lands inside an exclusive region or over a macro
 # that such a region surrounds. A new cell joins a group when it lies inside the

@@ -29,6 +29,10 @@ if {[check_constrained] > 0} {
   fail "unconstrained endpoints after scan stitching"
 }
 
+# A buffer at every port. buffer_ports skips inputs under case analysis, such as
+# test_mode, so those get one here.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+buffer_held_inputs
 estimate_parasitics -placement
 repair_design
 join_regions
