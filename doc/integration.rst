@@ -63,6 +63,9 @@ Hand-off views
 --------------
 
 The hand-off is GDS, LEF abstracts, Liberty for the slow, typical and fast corners (each written in a session of its
-own, so that the fast view keeps the fast clock-to-output), the final netlists, SPEF and the SDC of each mode, all
-written from the final databases of both levels. The block is placed but not yet routed, so none of these views
-exists yet; the constraints are in ``constraints/`` and the pin order is above.
+own, so that the fast view keeps the fast clock-to-output), the final netlists with and without supply pins, SPEF for
+the three corners (the slow one with 11% more resistance and capacitance than nominal, the fast one 11% less) and the
+flow's SDC, all written from the final databases of both levels. ``make handoff`` builds them from a clean checkout
+and collects them under ``build/handoff/<level>/``. The constraints of each mode are in ``constraints/`` and the pin
+order is above. The timing views are written with the flow's constraints, in which ``test_mode`` is held at 0 and
+``scan_en`` is free, so that they carry the scan paths too.

@@ -224,3 +224,10 @@ Port budgets at the top are the neighbours': 3.9 ns on the ingress (an adjacent 
 egress (a buffer manager farther away) and 7.0 ns on the AXI4-Lite ports and ``irq`` on ``axi_clk``, each applied in
 both directions since the ready signals belong to the same neighbour, and counted from the mean clock arrival at the
 registers. The engine's pins get 3.5 ns each way, its share of a cycle that crosses the top's channel.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e56f65e``, the last change to ``rtl/`` (BM folded onto three shared multipliers, R16).
+Both levels were taken to GDS on it. From here an RTL change needs a reason from a report, a review or a failing test,
+and the change and its reason go into the run record that found it.

@@ -34,7 +34,7 @@ pnr_inputs_clock = flow/lib/clock.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_repair = flow/lib/repair.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_route = flow/lib/route.tcl flow/lib/routing.tcl $(wildcard flow/lib/partition_antennas.tcl) $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_eco = flow/lib/eco.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
-pnr_inputs_final = flow/lib/final.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
+pnr_inputs_final = flow/lib/final.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 
 PNR_NETLIST_bchd_engine := $(ENGINE_NETLIST)
 PNR_NETLIST_bchd := $(TOP_NETLIST)
@@ -115,9 +115,9 @@ $(PNR_BUILD)/$(1)/final/final.gds: $(call pnr_odb,$(1),final) $(pnr_gds_$(1)) $(
 		--reference-dir $$(@D) --map-files $(PNR_PLATFORM)/sg13g2.map
 	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 		$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def -rd in_files="$(abspath $(pnr_gds_$(1)))" \
-		-rd seal_file="" -rd out_file=$$@.tmp -rd tech_file=$$(@D)/klayout.lyt -rd layer_map=$(PNR_PLATFORM)/sg13g2.map \
+		-rd seal_file="" -rd out_file=$$(@D)/final.tmp.gds -rd tech_file=$$(@D)/klayout.lyt -rd layer_map=$(abspath $(PNR_PLATFORM)/sg13g2.map) \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(@D)/gds.log
-	mv $$@.tmp $$@
+	mv $$(@D)/final.tmp.gds $$@
 	scripts/check_withdrawn.sh $$@ || { rm -f $$@; exit 1; }
 endef
 $(foreach level,bchd_engine bchd,$(eval $(call pnr_gds,$(level))))

@@ -20,7 +20,7 @@ repair_routed_antennas eco
 # the extracted wires and routes the block again; a weak driver can then meet a longer
 # route than before, so rounds go on while anything fails, three at most.
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file [platform_file "" rcx_patterns.rules]
+  annotate_corners [file join $build_dir eco_parasitics]
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   puts [format "eco: round %d, setup %.3f ns, hold %.3f ns from the extracted wires" $round $setup_slack $hold_slack]
@@ -55,7 +55,7 @@ for {set round 1} {$round <= 3} {incr round} {
 write_db [stage_path $stage]
 set stage_written 1
 
-extract_parasitics -ext_model_file [platform_file "" rcx_patterns.rules]
+annotate_corners [file join $build_dir eco_parasitics]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

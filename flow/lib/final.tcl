@@ -31,17 +31,10 @@ write_verilog [file join $final_dir final.v]
 write_verilog -include_pwr_gnd [file join $final_dir final_pg.v]
 write_sdc -no_timestamp [file join $final_dir final.sdc]
 
-# Parasitics of each corner, the slow one with maximum RC and the fast with minimum
+# Parasitics of each corner, and the timing of the final wires
+source $flow_dir/lib/routing.tcl
 define_process_corner -ext_model_index 0 X
-foreach {corner factor} {slow 1.11 typ 1.0 fast 0.89} {
-  extract_parasitics -ext_model_file [platform_file "" rcx_patterns.rules]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef [file join $final_dir $corner.spef]
-}
-
-# Timing of the final wires, setup at the slow corner and hold at the fast
-read_spef -corner slow [file join $final_dir slow.spef]
-read_spef -corner fast [file join $final_dir fast.spef]
+annotate_corners $final_dir
 report_checks -path_delay max -corner slow -format end -group_path_count 3
 report_checks -path_delay min -corner fast -format end -group_path_count 3
 report_worst_slack -max

@@ -56,3 +56,18 @@ proc repair_routed_antennas {name} {
   puts "$name: $violations antenna violations after $round rounds"
   return $violations
 }
+
+# Extracted parasitics of each corner, the slow one with maximum RC and the fast with
+# minimum, written as SPEF and read back for its own corner. Extraction alone left the
+# slow corner without wire parasitics, whose setup then read 2 ns too good.
+proc annotate_corners {folder} {
+  file mkdir $folder
+  foreach {corner factor} {slow 1.11 typ 1.0 fast 0.89} {
+    extract_parasitics -ext_model_file [platform_file "" rcx_patterns.rules]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef [file join $folder $corner.spef]
+  }
+  foreach corner [dict keys $::corner_files] {
+    read_spef -corner $corner [file join $folder $corner.spef]
+  }
+}
