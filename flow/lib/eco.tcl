@@ -19,7 +19,12 @@ repair_routed_antennas eco
 # inputs, whose hold time is 0.75 to 1.0 ns at the slow corner. A round repairs from
 # the extracted wires and routes the block again; a weak driver can then meet a longer
 # route than before, so rounds go on while anything fails, three at most.
+# Extraction drops the router's patches (Min_Area fills) from the database in memory,
+# so the database is written before every extraction, and the last one written is the
+# stage's result.
 for {set round 1} {$round <= 3} {incr round} {
+  write_db [stage_path $stage]
+  set stage_written 1
   annotate_corners [file join $build_dir eco_parasitics]
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
@@ -52,10 +57,10 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_routed_antennas eco
 }
 
-write_db [stage_path $stage]
-set stage_written 1
-
-annotate_corners [file join $build_dir eco_parasitics]
+if {$round > 3} {
+  write_db [stage_path $stage]
+  annotate_corners [file join $build_dir eco_parasitics]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
