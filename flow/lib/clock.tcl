@@ -137,6 +137,43 @@ proc pad_macro {buffer probe latency target} {
   return $padded
 }
 
+# The tree builder keeps leaves to the cluster size but let some inner buffers drive 16.
+# Such a buffer is copied, each copy fed like it and driving at most the limit, nearest
+# loads together, so the level and its delay stay.
+proc limit_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+    set loads [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$group"]
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm X] connect $copy_net
+      foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+  }
+  puts "clock: $copies buffers copied to keep fanout at $limit"
+}
+
 # The tree builder gives macros a tree of their own, which reached the SRAMs 0.8 ns
 # after the flops. Their clock pins, and the partitions', are taken off before the tree
 # is built and hung on it afterwards at the arrival they need.
@@ -167,6 +204,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+limit_clock_fanout 8
 estimate_parasitics -placement
 report_arrivals_by_unit
 report_arrivals $main_clock "after the tree"
@@ -303,6 +341,7 @@ global_connect
 estimate_parasitics -placement
 
 repair_clock_nets
+limit_clock_fanout 8
 join_regions
 detailed_placement
 global_connect

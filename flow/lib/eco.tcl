@@ -28,8 +28,10 @@ for {set round 1} {$round <= 3} {incr round} {
   annotate_corners [file join $build_dir eco_parasitics]
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
-  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns from the extracted wires" $round $setup_slack $hold_slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and load misses from the extracted wires" \
+    $round $setup_slack $hold_slack $electrical]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     break
   }
 
@@ -47,9 +49,12 @@ for {set round 1} {$round <= 3} {incr round} {
     $net clearGuides
   }
   remove_fillers
+  # Hold buffers at the SRAMs' inputs broke their transition limits (0.38 ns at the
+  # fast corner), so the design rules are repaired after them
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
+  repair_design
   repair_timing -setup -setup_margin $setup_margin
   join_regions
   detailed_placement

@@ -41,14 +41,15 @@ proc platform_file {kind name} {
   return $path
 }
 
-# Slow corner for setup, fast for hold; each partition brings its own view of each corner.
-# The views of a partition are written at the typical corner too.
+# Slow corner for setup, fast for hold, and the typical one, where the SRAMs' inputs
+# allow the least transition after the fast corner; each partition brings its own view
+# of each corner.
 set view_corners {
   slow {sg13g2_stdcell slow_1p08V_125C macros slow_1p08V_125C}
   typ {sg13g2_stdcell typ_1p20V_25C macros typ_1p20V_25C}
   fast {sg13g2_stdcell fast_1p32V_m40C macros fast_1p32V_m55C}
 }
-set corner_files [dict filter $view_corners key slow fast]
+set corner_files $view_corners
 
 proc read_libraries {} {
   define_corners {*}[dict keys $::corner_files]
