@@ -58,8 +58,12 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   join_regions
   detailed_placement
-  route_nets eco 0
+  route_nets eco
   repair_routed_antennas eco
+
+  # Back to placement estimates, since the global routes' estimates in the timer clash
+  # with the next round's extracted parasitics (EST-0104)
+  estimate_parasitics -placement
 }
 
 if {$round > 3} {

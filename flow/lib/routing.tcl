@@ -3,7 +3,7 @@
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Global routing, antenna diodes, fill without decap, then detailed routing
-proc route_nets {name {report_timing 1}} {
+proc route_nets {name} {
   # The router writes its congestion report only when overflow is left
   set report [file join $::build_dir ${name}_congestion.rpt]
   file delete $report
@@ -16,13 +16,20 @@ proc route_nets {name {report_timing 1}} {
   }
   puts "$name: $overflow global routing cells with overflow"
 
-  # The ECO keeps extracted parasitics in the timer, which estimates from the global
-  # routes would replace (EST-0104 at the next repair)
-  if {$report_timing} {
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
-  }
+  # Repair on the global routes, which see the detours around the banks that placement
+  # estimates miss: a bank's read data ran 1 mm from a weak gate with a 2.9 ns slew.
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin
+  join_regions
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
 
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   join_regions
