@@ -17,5 +17,5 @@ endif
 include $(wildcard mk/*.mk)
 
 help:
-	@echo "targets: test model-test cases model kit kit-test synth place check-floorplan bench-engine bench-top early function"
+	@echo "targets: test model-test cases model kit kit-test synth place final engine-views check-floorplan bench-engine bench-top early function coverage xcheck signoff handoff checks checks-selftest scan-sim scan-sim-selftest"
 .PHONY: help

@@ -6,10 +6,10 @@ behind a distributor, with a reorder buffer that releases sectors in arrival ord
 with 13 two-port SRAM macros. Clean sectors take a zero-syndrome bypass, one or two errors a closed-form solver, and
 the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search with in-line correction.
 
-![Top level after global placement (run r03)](runs/img/r03_top_place.png)
+![Engine after routing (run r04)](runs/img/r04_engine_final.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing, GDS and the sign-off command's full run
-are the next work.
+The design is not signed off. Both levels are routed to GDS, and the sign-off command's full run has been made at
+both levels; what it still fails is listed in `signoff/pending` with its figure, and in the list below.
 
 ## Targets and results
 
@@ -49,13 +49,30 @@ in practice.
 
 The project needs the installed sign-off command, `signoff`, which judges every level (`signoff/bchd.toml`,
 `signoff/bchd_engine.toml`); only its SIGNOFF PASS counts as signed off. The build also uses yosys (with read_slang),
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with OpenROAD's flow
-scripts in `$FLOW_HOME` for the platform files. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with
+OpenROAD's flow scripts in `$FLOW_HOME` for the platform files and the GDS merge. `make model` needs rumur (Debian
+package `rumur`) and runs outside CI.
 
 ## Test
 
     make test
 
-This runs the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at
-both levels, the engine through global placement, the sign-off command's early checks of both levels, and the
-floorplan check of the placed engine.
+This runs the model's self-checks, the kit test, the sign-off command's lock, design, bench, mutant and coverage
+checks at both levels, the four-state reset check in Icarus and its self-test, the engine through global placement,
+the sign-off command's early checks of both levels, and the floorplan check of the placed engine.
+
+## Sign-off and hand-off
+
+    make signoff
+
+This rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs
+the sign-off command on each, and then the project's own checks: flat timing across the hierarchy in OpenSTA from the
+sign-off runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps
+cross the block's TopMetal1 straps (`check-ir`), the final floorplan (utilization, channels, pins, `check-final-*`),
+the withdrawn-macro check on every final file, and a shift through every scan chain of the final netlists
+(`scan-sim`). Each own check has a `-selftest` target that shows it failing on a broken input. It takes several hours
+and runs outside CI. `make handoff` collects GDS, LEF, Liberty of three corners, netlists, SPEF of three corners and
+the SDC of both levels under `build/handoff/`.
+
+The stages of the physical flow are floorplan, scan, grid, place (with scan stitching), clock, repair, route, eco and
+final, one database each under `build/<level>/`; a stage reruns when the content of its inputs changes.
