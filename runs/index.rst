@@ -13,7 +13,14 @@ r02    first placement         bchd         placement       -0.04     -0.04     
 r03    folded BM               bchd_engine  synthesis       n/a       n/a       n/a      n/a       n/a    257,326 um2
 r03    folded BM               bchd_engine  placement       +0.87     0         not run  0.194     n/a    1.16 mm2 die
 r03    folded BM               bchd         placement       -0.15     -0.28     not run  0.194     n/a    6.37 mm2 die
+r04    engine routed           bchd_engine  global route    -1.07     n/a       -0.12    0         n/a    1.16 mm2 die
+r04    engine routed           bchd_engine  final           -1.38     -1.38     +0.09    0         n/a    340,436 um2
+r05    top routed              bchd         global route    -0.12     n/a       -0.15    0         n/a    6.37 mm2 die
+r05    top routed              bchd         final           -0.05     -0.07     -0.16    0         n/a    6.37 mm2 die
+r06    first sign-off          bchd_engine  sign-off        -1.40     -1.40     +0.097   0         clean  340,436 um2
+r06    first sign-off          bchd         sign-off        -0.048    see r06   -0.16    0         r06    6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
-Overflow is global placement's density overflow until a global route is run. Area is the cells' area after
-synthesis, and the die area once placed.
+Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed
+cells. Area is the cells' area after synthesis, and the die area once placed. From r04 on, the final figures are the
+flow's own, from its SPEF at the slow corner (setup) and every corner (hold), and the sign-off figures the command's.

@@ -38,6 +38,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched during placement; the RTL declares the scan ports and ties the outputs low"
 
+# AXI4-Lite fields that the register map never reads: addresses are byte addresses with bits 1:0 ignored, the
+# protection type is not used, and every writable field lies in bits 3:0 of the lowest byte
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte addresses, of which bits 1:0 are ignored (specification, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot"]
+reason = "the protection type does not change any access (specification, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every writable field lies in bits 3:0 of the lowest byte (specification, registers)"
+
+# Every response is OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the block answers every access with OKAY (specification, AXI4-Lite)"
+
 # Resets, each into a two-flop synchronizer of its own clock that synchronizes assertion and release
 [[crossing]]
 scheme = "reset"
@@ -51,8 +74,3 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "AXI4-Lite reset pin, asynchronous outside the block, synchronized to axi_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode holds the synchronized resets inactive and the synchronizer flops shift scan data, so the raw resets reach no register"

@@ -15,35 +15,50 @@ both levels; what it still fails is listed in `signoff/pending` with its figure,
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, `e56f65e` |
+| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, sign-off run r06 |
 | Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload`, `e56f65e` |
 | Full-path rate x P/8 | at most 150 cycles a sector | 133.000 (P = 8) | top bench `test=full_path`, `e56f65e` |
-| Setup slack at placement, slow corner, OCV | no worse than -0.43 ns | engine +0.87 ns, top -0.15 ns | r03, `b9f291e` |
-| Engine utilization | 52% | 51.9% with scan flops, 52.8% placed | r03, `b9f291e` |
-| Engine cells | estimate 17,500, limit 35,000 | 15,202 logic cells, 16,591 placed | r03, `b9f291e` |
-| Top's own cells | estimate 12,000, limit 24,000 | 7,811 logic cells, 9,120 placed | r01, r03 |
-| Block cells | about 82,000 | 75,484 placed, before clock trees | r03, `b9f291e` |
-| Outline | 2.5:1, channels at most 40 um | top 3,990 x 1,595 um, engine 985 x 1,176 um, channels 13 um | r03, `b9f291e` |
+| Setup slack at sign-off, slow corner | 0 ns | engine -1.40 ns (one endpoint), top -0.048 ns at an AXI output | r06 |
+| Hold slack at sign-off, every corner | 0 ns | engine +0.097 ns, top -0.16 ns | r06 |
+| Flat setup and hold, slow and fast | 0 ns | setup -1.401 ns, hold -0.160 ns (func fast) | `make check-flat`, r06 |
+| Engine utilization | 52% | 52.3% with scan flops, 56.3% placed | `check-final-engine`, r04 |
+| Engine cells | estimate 17,500, limit 35,000 | 15,228 synthesized | r03, r06 |
+| Static IR drop, chip straps as sources | 1.5% a level, 3% a rail | engine 0.80% (VSS), top 0.15%, 0.95% together | `make check-ir`, r06 |
+| Static IR drop, sign-off | 5% | pass at both levels (fed over every strap) | r06 |
+| DRC, LVS | clean | engine clean; top in r06 | r06 |
+| Power, top bench workload | not limited | engine 11.6 mW | r06 |
+| Scan shift through every chain | passes | passes on both final netlists | `make scan-sim`, r06 |
+| Outline | 2.5:1, channels at most 40 um | top 3,990 x 1,595 um, engine 985 x 1,176 um, channels 13 um | r03, `check-final-*` |
+| Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.6% | `make coverage`, `f772c45` |
 | Mutants caught, top | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, `3aab5b2` |
-| Mutants caught, engine | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants`, `3aab5b2` |
-| Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes | CI |
-| Setup and hold at sign-off, both corners | 0 ns slack | not run | |
-| Static IR drop | 1.5% a level, 3% a rail | not run | |
-| DRC, LVS | clean | not run | |
+| Mutants caught, engine | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off run r06 |
+| Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes, final files clean | CI, `check-withdrawn-final` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and vectors, the ordering models, the full-size RTL at both
-levels, both testbenches with the sign-off command's mutant check, constraints by mode, the kit set-up, and placement
-of both levels on their floorplans within 5% of the period. The sign-off command's coverage check (90% of lines and branches)
-passed at both levels once, on the RTL before BM was folded, and is not yet part of CI.
+levels (frozen at `e56f65e`, see the plan), both testbenches with the sign-off command's coverage and mutant checks,
+the four-state reset check, constraints by mode, the kit set-up, and a physical flow that takes both levels from
+synthesis to GDS: scan chains stitched by location with a shift simulation that passes on both final netlists, clock
+trees with the SRAMs and the engines hung at the registers' mean arrival and `axi_clk` balanced to `clk`, routing with
+no overflow, antenna repair, fill without decap, an ECO stage, and the engine's views for each corner written one
+session at a time. At the engine, the sign-off command passes DRC, LVS, routing, antennas, IR, power, crossings,
+equivalence, gate simulation, coverage and mutants (r06).
 
-Open: clock trees, scan stitching, routing, GDS, timing views of the engine, flat timing, IR drop and the full
-sign-off run, and the AXI4-Lite ready path at the top (-0.15 ns at placement, run r03). The sign-off command has so
-far run only its function and early checks, which pass, so `signoff/pending` has no rows yet. Five mutants at the
-top and four in the engine survive: one needs an engine to hold more than four sectors, which the top's pins cannot
-force (the engine bench does), one needs 2^18 corrected bits, and the others change only timing or are equivalent
-in practice.
+Open, each with its figure in `signoff/pending` and its record:
+- The engine misses setup by 1.40 ns on one bank read path, routed around the other bank (r04); six bank inputs are
+  slightly over their transition limit, and 66 ports have no buffer in this layout, which was placed before the flow
+  buffered every port.
+- The top's timing repair after routing crashed the detailed router, so the top's ECO repairs antennas only; its
+  routed timing misses hold by 0.16 ns and the AXI4-Lite ready outputs by 0.048 ns, with transition and load misses
+  on the unbuffered `test_mode` net and on long nets to the engines (r05).
+- The top's gate simulation fails from random starts on an engine assertion that fires before the engine's reset
+  arrives (r06).
+- The engine and top layouts of r04 and r05 were built stage by stage in the working tree; the rebuild from a clean
+  checkout with `make signoff` was started and had not reached the top when these records were written (r06).
+- Five mutants at the top and four in the engine survive: one needs an engine to hold more than four sectors, which
+  the top's pins cannot force (the engine bench does), one needs 2^18 corrected bits, and the others change only
+  timing or are equivalent in practice.
 
 ## Tools
 
