@@ -60,6 +60,9 @@ set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine
 set setup_margin 0.05
 set hold_margin 0.05
 set eco_hold_margin 0.1
+# The top's reroute after repair crashed the detailed router in pin access (FlexPA,
+# signal 11), so its ECO repairs antennas only and reports the timing as routed
+set eco_timing_repair 0
 
 # Views
 set view_sdc constraints/bchd/flow.sdc

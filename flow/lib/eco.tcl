@@ -11,6 +11,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 define_process_corner -ext_model_index 0 X
+if {![info exists eco_timing_repair]} {
+  set eco_timing_repair 1
+}
 
 repair_routed_antennas eco
 
@@ -32,7 +35,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and load misses from the extracted wires" \
     $round $setup_slack $hold_slack $electrical]
-  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == 2} {
+  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == 2 || !$eco_timing_repair} {
     break
   }
 
