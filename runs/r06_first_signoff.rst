@@ -50,12 +50,25 @@ The first lines:
 The structure and crossing failures were faults of the configuration: the unread AXI4-Lite inputs (address bits 1:0,
 the protection type, write data above bit 3 and the upper strobes) and the constant OKAY responses are now listed
 under ``[[allow]]`` with their reasons, and the crossing entry for shift mode, which the command does not search, is
-removed. Neither change has been through a full run yet. The gate-simulation failure comes from the starts that the
+removed; both checks pass with the change (below), though not yet in a full run. The gate-simulation failure comes from the starts that the
 command forces (random and all ones): the top's reset pipeline holds the engines' reset high for the first cycles,
 and the engine's assertion checks state that no reset has set yet. In the RTL runs every register starts unknown
 and the assertion stays quiet.
 
-TOP_RESULT
+The run took 31 minutes, 30 of them in DRC, and ended:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 730 s
+   PASS  drc          3 of 3 items passed, 1823 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail bchd_engine: build/signoff/bchd_engine/report.json says FAIL
+   SIGNOFF FAIL bchd (not signed off): 24 passed; failed: gatesim, structure, crossings, slack, electrical, levels
+
+DRC and LVS pass on the whole block, with the engines as black boxes checked in their own run, and routing, antennas,
+IR, power (62.8 mW), clocks, coverage, the bench and the mutants pass. ``levels`` fails because the engine's own run
+fails. After the configuration fix, ``--only structure,crossings`` (its own out folder) passes both checks. The run
+added the top's figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -82,4 +95,8 @@ Rebuild from a clean checkout
 -----------------------------
 
 ``make signoff`` was started on a clean clone and restarted three times as the flow's faults above were fixed
-(last at ``4d35aca``). CLEAN_RESULT
+(last at ``4d35aca``). At the time of this record it had finished the engine and was routing the top. The engine's
+run there ended ``SIGNOFF FAIL bchd_engine (not signed off): 25 passed; failed: slack, clocks, electrical, record``:
+setup -1.333 ns on the same bank read path, one register clock pin at 174 ps against 150 ps at the typical corner,
+six bank inputs up to 0.70 ns against 0.595 ns and six loads up to 345 fF, and no ``runs/signoff.csv`` row at that
+commit. Its ports all have buffers. The top's run from that checkout has not been made.

@@ -25,8 +25,8 @@ both levels; what it still fails is listed in `signoff/pending` with its figure,
 | Engine cells | estimate 17,500, limit 35,000 | 15,228 synthesized | r03, r06 |
 | Static IR drop, chip straps as sources | 1.5% a level, 3% a rail | engine 0.80% (VSS), top 0.15%, 0.95% together | `make check-ir`, r06 |
 | Static IR drop, sign-off | 5% | pass at both levels (fed over every strap) | r06 |
-| DRC, LVS | clean | engine clean; top in r06 | r06 |
-| Power, top bench workload | not limited | engine 11.6 mW | r06 |
+| DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | r06 |
+| Power, top bench workload | not limited | engine 11.6 mW, block 62.8 mW | r06 |
 | Scan shift through every chain | passes | passes on both final netlists | `make scan-sim`, r06 |
 | Outline | 2.5:1, channels at most 40 um | top 3,990 x 1,595 um, engine 985 x 1,176 um, channels 13 um | r03, `check-final-*` |
 | Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.6% | `make coverage`, `f772c45` |
@@ -43,7 +43,8 @@ synthesis to GDS: scan chains stitched by location with a shift simulation that 
 trees with the SRAMs and the engines hung at the registers' mean arrival and `axi_clk` balanced to `clk`, routing with
 no overflow, antenna repair, fill without decap, an ECO stage, and the engine's views for each corner written one
 session at a time. At the engine, the sign-off command passes DRC, LVS, routing, antennas, IR, power, crossings,
-equivalence, gate simulation, coverage and mutants (r06).
+equivalence, gate simulation, coverage and mutants, and at the top DRC, LVS, routing, antennas, IR, power, clocks,
+coverage, the bench and mutants (r06).
 
 Open, each with its figure in `signoff/pending` and its record:
 - The engine misses setup by 1.40 ns on one bank read path, routed around the other bank (r04); six bank inputs are
@@ -53,7 +54,7 @@ Open, each with its figure in `signoff/pending` and its record:
   routed timing misses hold by 0.16 ns and the AXI4-Lite ready outputs by 0.048 ns, with transition and load misses
   on the unbuffered `test_mode` net and on long nets to the engines (r05).
 - The top's gate simulation fails from random starts on an engine assertion that fires before the engine's reset
-  arrives (r06).
+  arrives (r06). The top's `levels` check fails while the engine's run fails.
 - The engine and top layouts of r04 and r05 were built stage by stage in the working tree; the rebuild from a clean
   checkout with `make signoff` was started and had not reached the top when these records were written (r06).
 - Five mutants at the top and four in the engine survive: one needs an engine to hold more than four sectors, which
