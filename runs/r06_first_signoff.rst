@@ -99,4 +99,8 @@ Rebuild from a clean checkout
 run there ended ``SIGNOFF FAIL bchd_engine (not signed off): 25 passed; failed: slack, clocks, electrical, record``:
 setup -1.333 ns on the same bank read path, one register clock pin at 174 ps against 150 ps at the typical corner,
 six bank inputs up to 0.70 ns against 0.595 ns and six loads up to 345 fF, and no ``runs/signoff.csv`` row at that
-commit. Its ports all have buffers. The top's run from that checkout has not been made.
+commit. Its ports all have buffers. Its top was placed, clock-tree built, repaired and routed without overflow (50
+antenna violations after detailed routing, none after the ECO's three rounds); the ECO then read setup +0.029 ns,
+hold -0.152 ns and 99 slew and load misses, and at the time of this record was routing again after its timing repair,
+which at that commit was still on for the top and did not crash at four threads. The top's sign-off run from that
+checkout has not been made.

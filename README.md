@@ -55,8 +55,9 @@ Open, each with its figure in `signoff/pending` and its record:
   on the unbuffered `test_mode` net and on long nets to the engines (r05).
 - The top's gate simulation fails from random starts on an engine assertion that fires before the engine's reset
   arrives (r06). The top's `levels` check fails while the engine's run fails.
-- The engine and top layouts of r04 and r05 were built stage by stage in the working tree; the rebuild from a clean
-  checkout with `make signoff` was started and had not reached the top when these records were written (r06).
+- The engine and top layouts of r04 and r05 were built stage by stage in the working tree. The rebuild from a clean
+  checkout with `make signoff` (at `4d35aca`) finished the engine and its sign-off run and was in the top's ECO when
+  these records were written (r06); `make handoff` has not been run.
 - Five mutants at the top and four in the engine survive: one needs an engine to hold more than four sectors, which
   the top's pins cannot force (the engine bench does), one needs 2^18 corrected bits, and the others change only
   timing or are equivalent in practice.
