@@ -231,3 +231,11 @@ RTL freeze
 The RTL is frozen at commit ``e56f65e``, the last change to ``rtl/`` (BM folded onto three shared multipliers, R16).
 Both levels were taken to GDS on it. From here an RTL change needs a reason from a report, a review or a failing test,
 and the change and its reason go into the run record that found it.
+
+Changes after the freeze:
+
+- The engine's assertions wait for a first reset (``reset_seen`` in each engine unit with assertions). Reason: the
+  top's gate-level simulation in the first full sign-off run (r06) failed from random and all-ones starts, since an
+  engine assertion fired in the cycles before the engine's reset arrived through the top's reset pipeline. The
+  register has no reader, and synthesis drops it; the engine's netlist still moved from 15,228 to 15,812 cells
+  (logic area 257,326 to 260,893 um2), which changes its outline (r07).

@@ -293,11 +293,23 @@ module engine_bm
     end
   end
 
+  // The assertions judge from the first reset on: before it the registers hold whatever
+  // the start left. This register has no reader in the logic, so synthesis drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // The copy relies on the syndrome stage holding its result for the cycle after the take
-  syndromes_held : assert property (@(posedge clk) disable iff (!reset_n) ~loading | $stable(syndromes));
+  syndromes_held : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~loading | $stable(syndromes));
 
   // The fetch index follows the pass and step
-  index_tracks : assert property (@(posedge clk) disable iff (!reset_n)
+  index_tracks : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
                                   ~running | (index == {1'b0, pass, 1'b1} - {2'b00, step}));
 
 endmodule

@@ -223,7 +223,19 @@ module engine_buffer (
     end
   end
 
+  // The assertions judge from the first reset on: before it the registers hold whatever
+  // the start left. This register has no reader in the logic, so synthesis drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // A slot is allocated only while free
-  slot_allocated_free : assert property (@(posedge clk) disable iff (!reset_n) ~allocate | free[allocate_slot]);
+  slot_allocated_free : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~allocate | free[allocate_slot]);
 
 endmodule

@@ -249,7 +249,19 @@ module engine_chien
     end
   end
 
+  // The assertions judge from the first reset on: before it the registers hold whatever
+  // the start left. This register has no reader in the logic, so synthesis drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // The word must be in its capture register when its mask completes
-  word_captured : assert property (@(posedge clk) disable iff (!reset_n) ~consume | capture_full);
+  word_captured : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~consume | capture_full);
 
 endmodule

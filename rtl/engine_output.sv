@@ -429,8 +429,20 @@ module engine_output (
   assign stat_done = stat_valid & stat_ready;
   assign stat_done_slot = stat_buffer_slot;
 
+  // The assertions judge from the first reset on: before it the registers hold whatever
+  // the start left. This register has no reader in the logic, so synthesis drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // The clean queue holds seven slots at most, and reads stop while the word queue is full
-  clean_fits : assert property (@(posedge clk) disable iff (!reset_n) ~bypass_take | (clean_count < 4'd8));
-  words_fit : assert property (@(posedge clk) disable iff (!reset_n) ~capture_valid | (word_count < 3'(WORD_DEPTH)));
+  clean_fits : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~bypass_take | (clean_count < 4'd8));
+  words_fit : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~capture_valid | (word_count < 3'(WORD_DEPTH)));
 
 endmodule

@@ -181,7 +181,19 @@ module engine_syndrome
     end
   end
 
+  // The assertions judge from the first reset on: before it the registers hold whatever
+  // the start left. This register has no reader in the logic, so synthesis drops it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // A word entering the accumulator while a result waits would overwrite that result
-  result_kept : assert property (@(posedge clk) disable iff (!reset_n) ~(stage1_valid & result_valid));
+  result_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ~(stage1_valid & result_valid));
 
 endmodule
