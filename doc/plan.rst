@@ -174,7 +174,10 @@ and bank 1 is mirrored below it with its pins up, so both read ports and both wr
 between them. A logic column of 245 um east of the macros and a 30 um routing channel west of them join the band to
 the south region, where the syndrome, solver, BM and Chien units sit. The macros block Metal2 and Metal4 over their
 whole area, so every vertical net from the band must pass through the column or the channel. The XOR-heavy syndrome
-and Chien units are fenced into the south end. The ``cw_``, ``dec_`` and ``stat_`` pins lie on the south edge under the
+and Chien units are fenced into the south end. The banks' port logic (every cell of the buffer unit between a bank
+pin and the first register, with the tie cells of the banks' unused inputs) is fenced into the band, so that the
+registers that take the read data sit at the banks' pins. A bank's clock-to-output is 6.9 ns of the 8.7 ns period at
+the slow corner, which leaves no room for a long wire after it. The ``cw_``, ``dec_`` and ``stat_`` pins lie on the south edge under the
 column, which keeps the write and read paths of the banks next to their only way south. The scan pins are at the
 west end and ``clk`` and ``rst_n`` in the middle, under the root of the engine's tree.
 
@@ -192,6 +195,11 @@ pitches (1,075.2 um) between engines with channels of 39.84 um, and a top die of
 Folding BM (R16) took the engine to 257,000 um2 of cells, plus 33,000 um2 that the scan swap adds. A logic column of
 275 um then fits a pitch of 13 straps (998.4 um), and the outline is an engine die of 985.44 by 1,175.58 um, channels
 of 12.96 um, and a top die of 3,990.24 by 1,595.16 um with a band of 412 um under the engines (run r03).
+
+After the assertion change that followed the freeze, synthesis gave 261,000 um2 of cells (r07). With a band of
+410 um the engine pitch would then have grown to 14 straps and the top's die to 4,271 by 1,705 um, so the band is
+408 um instead. The outline is now an engine die of 986.88 by 1,179.36 um (core 977.28 by 1,171.80 um), channels of
+11.52 um, and a top die of 3,991.68 by 1,595.16 um with a band of 408.24 um (r07).
 
 Power grid
 ----------

@@ -56,13 +56,21 @@ set balanced_clocks {axi_clk}
 set clock_buffer_distance 100
 set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine_views/bchd_engine_slow.latency]]]
 
-# Repair
-set setup_margin 0.05
-set hold_margin 0.05
+# Repair. The slew and load margins leave room for the extracted wires, which
+# the placement and global-route estimates understate: the engines' data inputs
+# were driven with loads up to 361 fF against 300 fF.
+set design_margins {-slew_margin 20 -cap_margin 20}
+set held_inputs {test_mode}
 set eco_hold_margin 0.1
+
 # The top's reroute after repair crashed the detailed router in pin access (FlexPA,
-# signal 11), so its ECO repairs antennas only and reports the timing as routed
+# signal 11), and repair that keeps the routed wires stopped on RSZ-0074, so its ECO
+# repairs antennas only. Timing is met before detailed routing instead, with hold also
+# repaired on the global routes and wider margins: the extracted wires took 0.05 ns of
+# setup at the AXI ready outputs and 0.17 ns of hold across clk and axi_clk.
 set eco_timing_repair 0
+set setup_margin 0.15
+set hold_margin 0.1
 
 # Views
 set view_sdc constraints/bchd/flow.sdc

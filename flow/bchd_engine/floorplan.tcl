@@ -81,19 +81,8 @@ puts [format "banks: %s at y %.2f (R0), %s at y %.2f (MX), band %.2f um" \
 # Syndrome and Chien units are fenced into the south end, out of the band and the
 # column. The placer keeps every other cell out of a fence, so the fence takes only
 # the height that these units need at the given density.
-set members {}
-set member_area 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach pattern $xor_units {
-    if {[string match $pattern [$inst getName]]} {
-      lappend members $inst
-      set master [$inst getMaster]
-      set member_area [expr {$member_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-      break
-    }
-  }
-}
 set south_top [expr {$bank1_y - $macro_halo}]
+lassign [fence_members $xor_units] members member_area
 if {[llength $members] == 0} {
   puts "fence: no instance matches $xor_units, no fence made"
 } else {
@@ -102,14 +91,7 @@ if {[llength $members] == 0} {
   if {$fence_top > $south_top} {
     fail [format "fence of %.0f um2 at density %.2f does not fit below y %.2f" $member_area $xor_density $south_top]
   }
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block xor_units]
-  odb::dbBox_create $region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $margin_y] \
-    [ord::microns_to_dbu [expr {$margin_x + $core_width}]] [ord::microns_to_dbu $fence_top]
-  set group [odb::dbGroup_create $region xor_units]
-  foreach inst $members {
-    $group addInst $inst
-  }
+  make_fence xor_units $members [list $margin_x $margin_y [expr {$margin_x + $core_width}] $fence_top]
   puts [format "fence: %d instances of %s, %.0f um2, below y %.2f (south region ends at %.2f)" \
     [llength $members] $xor_units $member_area $fence_top $south_top]
 }
@@ -129,3 +111,25 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 40.0
 # A tie cell for each constant pin, since one cell drove 223 pins of a bank
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# The banks' port logic is fenced into the band between the banks, from the core's west
+# edge to the banks' east halo: every cell of the bank unit between a bank pin and the
+# first register, tie cells included. A register that takes a bank's read data, left to
+# the placer, landed 240 um south of bank 1 and missed setup by 1.4 ns (the bank's
+# clock-to-output is 6.9 ns of the 8.7 ns period at the slow corner). The fence is made
+# after the ties, since ties kept out of it sat east of the band, and their 200 nets
+# along it overflowed the global route.
+lassign [bank_port_cells $banks $band_prefix] members member_area
+set band_box [list $margin_x [expr {$bank1_y + $bank_height}] \
+  [expr {$bank_x + $bank_width + $macro_halo}] $bank0_y]
+lassign $band_box x0 y0 x1 y1
+set band_free [expr {($x1 - $x0) * ($y1 - $y0 - 2 * $macro_halo)}]
+if {[llength $members] == 0} {
+  fail "no cell of $band_prefix meets a bank pin"
+}
+if {$member_area > $band_density * $band_free} {
+  fail [format "band fence: %.0f um2 exceed %.2f of the band's %.0f um2" $member_area $band_density $band_free]
+}
+make_fence bank_ports $members $band_box
+puts [format "fence: %d cells at the banks' pins, %.0f um2, in the band (%.2f %.2f %.2f %.2f), %.2f of its free area" \
+  [llength $members] $member_area $x0 $y0 $x1 $y1 [expr {$member_area / $band_free}]]

@@ -16,6 +16,8 @@ set south_min 200.0
 set xor_units {u_syndrome* u_chien*}
 set xor_density 0.5
 set west_channel 30.0
+set band_prefix u_buffer/
+set band_density 0.6
 
 # Pins, all on the south edge, west to east, each group in port-list order. The scan
 # pins take the west end, nearest the top's scan pins on its west edge, and clk and
@@ -53,7 +55,11 @@ set balanced_clocks {}
 set clock_buffer_distance 100
 set macro_clock_latency {}
 
-# Repair
+# Repair. The slew and load margins leave room for the extracted wires, which
+# the placement and global-route estimates understate: a bank's data inputs ended
+# 6% over their slew limit and a register's load 10% over its limit.
+set design_margins {-slew_margin 20 -cap_margin 20}
+set held_inputs {test_mode}
 set setup_margin 0.05
 set hold_margin 0.05
 set eco_hold_margin 0.1

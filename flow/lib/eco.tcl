@@ -58,7 +58,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
-  repair_design
+  repair_electrical
   repair_timing -setup -setup_margin $setup_margin
   join_regions
   detailed_placement

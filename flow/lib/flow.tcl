@@ -264,6 +264,16 @@ proc place_pin_row {pins side from to} {
 }
 
 # Inputs that buffer_ports left without a buffer of their own, clocks aside
+# Design rules, with the inputs that the flow's SDC holds set free while they are repaired:
+# repair skips a net under case analysis, and the top's test_mode net, held at 0, crossed
+# 4 mm with a 13 ns slew
+proc repair_electrical {} {
+  set held [get_ports $::held_inputs]
+  unset_case_analysis $held
+  repair_design {*}$::design_margins
+  set_case_analysis 0 $held
+}
+
 proc buffer_held_inputs {} {
   set block [ord::get_db_block]
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
@@ -296,6 +306,88 @@ proc buffer_held_inputs {} {
 # then find no site for one that lands inside an exclusive region or over a macro
 # that such a region surrounds. A new cell joins a group when it lies inside the
 # group's region or when every cell that it connects to is a member.
+# Cells whose names match any of the patterns, macros aside, and their area in um2
+proc fence_members {patterns} {
+  set members {}
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  return [list $members $area]
+}
+
+# The cells under a prefix that lie between the macros' pins and the first register on
+# either side, registers included, and their area in um2
+proc bank_port_cells {macros prefix} {
+  set found [dict create]
+  set front {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend front [list $net [$iterm isOutputSignal]]
+      }
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net forward
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match "$prefix*" [$inst getName]]
+            || ($forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])
+            || [dict exists $found [$inst getName]]} {
+          continue
+        }
+        dict set found [$inst getName] $inst
+        if {[$master isSequential]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next [list $other_net $forward]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set area 0
+  dict for {name inst} $found {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [list [dict values $found] $area]
+}
+
+# An exclusive region over one box (um), holding the given cells in a group of its name
+proc make_fence {name members box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
   set joined 0

@@ -34,7 +34,7 @@ if {[check_constrained] > 0} {
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 buffer_held_inputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 join_regions
 detailed_placement
 global_connect

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 join_regions

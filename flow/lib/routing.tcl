@@ -22,8 +22,9 @@ proc route_nets {name} {
   report_worst_slack -max
   report_worst_slack -min
   global_route -start_incremental
-  repair_design
+  repair_electrical
   repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
   join_regions
   detailed_placement
   global_route -end_incremental
