@@ -19,6 +19,8 @@ r05    top routed              bchd         global route    -0.12     n/a       
 r05    top routed              bchd         final           -0.05     -0.07     -0.16    0         n/a    6.37 mm2 die
 r06    first sign-off          bchd_engine  sign-off        -1.40     -1.40     +0.097   0         clean  340,436 um2
 r06    first sign-off          bchd         sign-off        -0.048    see r06   -0.16    0         r06    6.37 mm2 die
+r07    clean rebuild           bchd_engine  sign-off        -1.333    -1.333    +0.042   0         clean  341,298 um2
+r07    clean rebuild           bchd         sign-off        +0.039    0         -0.180   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed
