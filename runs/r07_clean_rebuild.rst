@@ -93,4 +93,9 @@ For the top, two ways of repairing timing on the routed database were tried on c
 So the top's ECO still repairs antennas only, and its timing must be met before detailed routing: its setup margin is
 0.15 ns and its hold margin 0.1 ns, with hold repaired on the global routes.
 
-Not run: ``make handoff`` on this build.
+Hand-off views
+--------------
+
+``make handoff`` then ran on the same build in 33 seconds. It wrote the top's LEF and Liberty views (one session a
+corner) and collected, for each level, the GDS, LEF, Liberty of three corners, the netlist with and without supplies,
+SPEF of three corners and the SDC under ``build/handoff/``; the withdrawn-macro check passed on all 22 files.
