@@ -21,6 +21,7 @@ set egress_gap_min 150.0
 set logic_channel_min 100.0
 set reset_unit {u_reset/*}
 set reset_fence_width 40.0
+set macro_regions {}
 
 # Pins in port-list order, west to east on the south edge and south to north on the
 # west edge. Ingress sits west of the ring, clk, rst_n and egress in the gap between

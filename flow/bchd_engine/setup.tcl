@@ -18,6 +18,7 @@ set xor_density 0.5
 set west_channel 30.0
 set band_prefix u_buffer/
 set band_density 0.6
+set macro_regions {bank_ports}
 
 # Pins, all on the south edge, west to east, each group in port-list order. The scan
 # pins take the west end, nearest the top's scan pins on its west edge, and clk and

@@ -438,12 +438,15 @@ proc over_macro {block inst} {
   return 0
 }
 
+# A cell that repair put over a macro joins the nearest of the listed regions. Hold
+# buffers at bank 1's address pins, left out of the band, were legalized 265 um away
+# under the bank, where their nets broke the slew limit.
 proc nearest_region_group {block inst} {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e18
   foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE" || [llength [$region getGroups]] == 0} {
+    if {[$region getName] ni $::macro_regions || [llength [$region getGroups]] == 0} {
       continue
     }
     foreach box [$region getBoundaries] {
