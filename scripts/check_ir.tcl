@@ -1,47 +1,7 @@
 # Static IR drop of one level fed where the chip's TopMetal2 straps cross our TopMetal1 straps, run by openroad
 
-set failures 0
-set lines {}
-
-proc say {line} {
-  puts $line
-  lappend ::lines $line
-}
-
-proc result {ok item detail} {
-  if {$ok} {
-    say "PASS $item: $detail"
-  } else {
-    say "FAIL $item: $detail"
-    incr ::failures
-  }
-}
-
-proc finish {} {
-  if {[info exists ::summary]} {
-    set handle [open $::summary w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  if {$::failures > 0} {
-    puts "check_ir $::level: $::failures failed"
-    exit 1
-  }
-  puts "check_ir $::level: all passed"
-  exit 0
-}
-
-proc stop {message} {
-  result 0 run $message
-  finish
-}
-
-proc need_file {path} {
-  if {![file isfile $path] || ![file readable $path]} {
-    stop "missing file $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] check_report.tcl]
+set check_name check_ir
 
 proc read_text {path} {
   set handle [open [need_file $path]]
@@ -68,6 +28,7 @@ foreach name {LEVEL ODB PLATFORM_DIR} {
   }
 }
 set level $::env(LEVEL)
+set check_name "check_ir $level"
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 set lib_dir [file join $::env(PLATFORM_DIR) lib]

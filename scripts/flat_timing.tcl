@@ -1,47 +1,7 @@
 # Flat timing of bchd with the four engines as modules, one mode and one corner a session, run by sta
 
-set failures 0
-set lines {}
-
-proc say {line} {
-  puts $line
-  lappend ::lines $line
-}
-
-proc result {ok item detail} {
-  if {$ok} {
-    say "PASS $item: $detail"
-  } else {
-    say "FAIL $item: $detail"
-    incr ::failures
-  }
-}
-
-proc finish {} {
-  if {[info exists ::summary]} {
-    set handle [open $::summary w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  if {$::failures > 0} {
-    puts "flat_timing $::mode $::corner: $::failures failed"
-    exit 1
-  }
-  puts "flat_timing $::mode $::corner: all passed"
-  exit 0
-}
-
-proc stop {message} {
-  result 0 run $message
-  finish
-}
-
-proc need_file {path} {
-  if {![file isfile $path] || ![file readable $path]} {
-    stop "missing file $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] check_report.tcl]
+set check_name flat_timing
 
 # Runs a command and returns what it printed, which is echoed too
 proc captured {command} {
@@ -76,6 +36,7 @@ foreach name {MODE CORNER PLATFORM_DIR ENGINE_NETLIST TOP_NETLIST SUMMARY} {
 }
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set check_name "flat_timing $mode $corner"
 set summary $::env(SUMMARY)
 file mkdir [file dirname $summary]
 set paths_report [file rootname $summary].paths.rpt
