@@ -1,0 +1,93 @@
+r08: the band fence and repair before routing, rebuilt from clean checkouts
+===========================================================================
+
+Three commits followed r07: the engine's assertions wait for a first reset (``860de49``); the banks' port logic is
+fenced into the band, repair keeps slew and load margins and frees ``test_mode`` while it repairs, hold is repaired on
+the global routes, and the top's band under the engines is 408 um (``8eb322d``); and cells that repair puts over a
+bank join the band (``88223f7``). ``make signoff`` ran from a fresh clone of each of the last two commits, at four
+threads, with empty build folders.
+
+The engine at 8eb322d
+---------------------
+
+The rebuild took 138 minutes and ended ``signoff: FAIL``. The engine's run:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 199 s
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst u_buffer/u_bank1/wire5877/A 2.869 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_buffer/chien_data[12]$_DFF_PN0_/Q 321 fF (at most 300)
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 1.6651 % (at most 1.5), 20 mV at u_buffer/u_bank1/wire5876 (14.357, 627.027)
+   SIGNOFF FAIL bchd_engine (not signed off): 24 passed; failed: ir, slack, clocks, record; open: electrical
+
+Setup now passes at +0.186 ns and hold at +0.039 ns; the slack and clock failures are pending rows that nothing fails
+any more, and the record failure is the figures that moved (setup, cells, wire length). The bank read path of r07 is
+gone. The slew and IR misses have one cause. Hold repair on the global routes put delay cells at bank 1's address
+pins, over the bank's edge; ``join_regions`` took a cell over a macro into the nearest region only for regions of type
+EXCLUSIVE, and the flow's fences are INCLUSIVE, so these cells stayed out of the band and were legalized up to 265 um
+away in the row under bank 1. The bank-address net then ran from the band round the bank and back, through buffers
+whose current drew 20 mV in that row (the own IR check read 1.667% there too). The fix in ``88223f7`` lists, for each
+level, the regions that such cells may join: the band at the engine, none at the top.
+
+The engine at 88223f7
+---------------------
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 20 items passed, 106 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_buffer/chien_data[12]$_DFF_PN0_/Q 316 fF (at most 300),
+                u_chien/read_index[6]$_DFFE_PN0P_/Q 306.3 fF (at most 300)
+   PASS  ir           2 of 2 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 643 s
+   PASS  gatesim      22 of 22 items passed, 643 s
+   SIGNOFF FAIL bchd_engine (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+Setup +0.231 ns, hold +0.045 ns, power 11.78 mW. The slack, clock and slew failures are again pending rows with
+nothing under them. The record was renewed on this build with ``signoff run --only size,routing,slack --record``. Two
+loads stay over the limit, both on nets from the band (or its neighbour) to the Chien unit, which run round bank 1:
+repair measures a net by its straight-line tree, which crosses the bank, and so sees a shorter wire than the router
+builds. The ECO's repair round then moved the flow's own setup figure from +0.188 ns to -0.011 ns without clearing
+these two loads.
+
+The top at 8eb322d
+------------------
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 184 s
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst u_reorder/bank[3].u_bank/u_macro/A_DIN[6] 0.6432 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 7 pins over; worst place5932/X 705 fF (at most 600)
+   FAIL  slack        28 of 36 items passed, 184 s
+           fail setup/func/slow_1p08V_125C: -0.18128 ns (at least 0), out_ready to u_egress/release_sector$_DFF_PN0_/D
+           fail output_setup/func/slow_1p08V_125C: -0.046659 ns (at least 0), u_reset/u_core_sync/q$_DFF_PN0_/Q to s_axi_awready
+           fail hold/func/slow_1p08V_125C: -0.085967 ns (at least 0), u_engine0/stat_error_count[3] to u_ring/near_record[7]$_DFF_P_/D
+           fail hold/func/fast_1p32V_m40C: -0.048109 ns (at least 0), u_regs/corrected[79]$_DFF_PN0_/Q to u_regs/s_axi_rdata[15]$_DFF_PN0_/D
+   PASS  gatesim      22 of 22 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 1782 s
+   SIGNOFF FAIL bchd (not signed off): 26 passed; failed: slack, record; open: electrical, levels
+
+Gate simulation passes at the top from every start. The ``test_mode`` net no longer shows in the slew list (13.4 ns in
+r05, 4.9 ns in r07). Hold improved from -0.180 to -0.086 ns at the slow corner and from -0.113 to -0.048 ns at the fast
+corner, but the top's ECO still cannot repair timing, so the routed wires decide the rest. The new setup miss is an
+input path: a hold delay cell on ``out_ready`` (0.59 ns) and a ``nor2b_1`` driving 191 fF of routed wire (1.97 ns).
+
+Own checks at 8eb322d: ``check-final-*``, ``check-withdrawn-final`` and ``scan-sim`` pass; ``check-ir`` fails on the
+engine's row under bank 1 (1.667% of VDD, the cause above); ``check-flat`` fails with setup -0.047 ns and hold
+-0.061 ns (slow) and -0.048 ns (fast). Flat setup differs from the top's run because the input budgets count from the
+registers' mean clock arrival, and flat timing counts the engines' registers in that mean.
+
+The top at 88223f7
+------------------
+
+Not finished when this record was written.
+
+Next
+----
+
+- Engine loads: a longest-wire limit in repair, or an ECO that sizes the two drivers on the routed database.
+- Top: a post-route repair that does not crash the router, the ``out_ready`` input path, the AXI ready outputs, and
+  the reorder banks' write inputs.
+- ``buffer_held_inputs`` also puts a buffer on each of the 41 unread AXI4-Lite inputs, which then drives nothing. It
+  should leave an input without loads alone.
+- ``duplicates`` lists the five copies of the assertions' ``reset_seen`` block in the engine's units.
