@@ -24,6 +24,7 @@ r07    clean rebuild           bchd         sign-off        +0.039    0         
 r08    band fence (8eb322d)    bchd_engine  sign-off        +0.186    0         +0.039   0         clean  346,728 um2
 r08    band fence (8eb322d)    bchd         sign-off        -0.181    see r08   -0.086   0         clean  6.37 mm2 die
 r08    band fence (88223f7)    bchd_engine  sign-off        +0.231    0         +0.045   0         clean  345,743 um2
+r08    band fence (88223f7)    bchd         sign-off        -0.087    see r08   -0.032   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed

@@ -80,14 +80,49 @@ registers' mean clock arrival, and flat timing counts the engines' registers in 
 The top at 88223f7
 ------------------
 
-Not finished when this record was written.
+The rebuild took 127 minutes and ended ``signoff: FAIL``. The top's run:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 67 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst u_egress/place5452/A 2.528 ns (at most 2.507), ANTENNA_29/A 2.528 ns
+           fail capacitance/func/slow_1p08V_125C: 5 pins over; worst place5906/X 715.2 fF (at most 600), place5914/X 704.4 fF
+   FAIL  slack        33 of 36 items passed, 72 s
+           fail output_setup/func/slow_1p08V_125C: -0.086617 ns (at least 0), u_reset/core_settled$_DFF_P_/Q to s_axi_arready; 3 of 102 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.032371 ns (at least 0), u_regs/sectors[69]$_DFF_PN0_/Q to u_regs/s_axi_rdata[5]$_DFF_PN0_/D; 10 of 5059 endpoints miss
+   PASS  gatesim      22 of 22 items passed, 1597 s
+   PASS  drc          3 of 3 items passed, 1974 s
+   SIGNOFF FAIL bchd (not signed off): 26 passed; failed: slack, record; open: electrical, levels
+
+Setup inside the top now passes at the slow corner, and so does hold there (+0.046 ns); the misses left are three
+AXI4-Lite ready outputs (-0.087 ns), hold at the fast corner into the AXI4-Lite read data (-0.032 ns, ten endpoints),
+three pins just over the slew limit, and five repair buffers on the nets to the engines over their load limit. Power
+is 63.4 mW. The record failure was the cell area (284,053 against 277,099 um2); the top's figures were renewed with
+``signoff run --only size,routing,placement,slack --record`` on this build.
+
+Own checks at 88223f7: ``check-ir`` passes (engine VDD 0.711%, top VSS 0.159%), ``check-final-*``,
+``check-withdrawn-final`` and ``scan-sim`` pass, and ``check-flat`` fails with setup -0.087 ns (the AXI4-Lite outputs)
+and hold -0.032 ns at the fast corner.
+
+=====================  ================  ================  ================
+Figure                 r07 (76bd8e9)     r08 (8eb322d)     r08 (88223f7)
+=====================  ================  ================  ================
+Engine setup, slow     -1.333 ns         +0.186 ns         +0.231 ns
+Engine hold            +0.042 ns         +0.039 ns         +0.045 ns
+Engine IR, sign-off    pass              1.665% (fail)     pass
+Top setup, slow        +0.039 ns         -0.181 ns         -0.087 ns (outputs)
+Top hold, slow         -0.180 ns         -0.086 ns         +0.046 ns
+Top hold, fast         -0.113 ns         -0.048 ns         -0.032 ns
+Top gate simulation    0 of 22           22 of 22          22 of 22
+Rebuild time           128 min           138 min           127 min
+=====================  ================  ================  ================
 
 Next
 ----
 
 - Engine loads: a longest-wire limit in repair, or an ECO that sizes the two drivers on the routed database.
-- Top: a post-route repair that does not crash the router, the ``out_ready`` input path, the AXI ready outputs, and
-  the reorder banks' write inputs.
+- Top: a post-route repair that does not crash the router, the AXI4-Lite ready outputs, fast-corner hold into the
+  read data, and the buffers on the nets to the engines.
 - ``buffer_held_inputs`` also puts a buffer on each of the 41 unread AXI4-Lite inputs, which then drives nothing. It
   should leave an input without loads alone.
 - ``duplicates`` lists the five copies of the assertions' ``reset_seen`` block in the engine's units.

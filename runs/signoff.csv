@@ -2,20 +2,20 @@ name,figure,value
 bchd,bench_chien_bits_per_cycle,8
 bchd,bench_full_path_cycles_per_sector,133
 bchd,bench_mixed_cycles_per_sector,133
-bchd,cell_area_um2,277099
-bchd,core_area_um2,6.31966e+06
-bchd,die_area_um2,6.36507e+06
+bchd,cell_area_um2,284053
+bchd,core_area_um2,6.32195e+06
+bchd,die_area_um2,6.36737e+06
 bchd,excepted_endpoints,12
 bchd,exceptions,7
 bchd,full_path_rate_at_8_bits,133
-bchd,hold_slack_ns,-0.159752
+bchd,hold_slack_ns,-0.032371
 bchd,max_delays_ns,4
 bchd,period_ns,8.695
 bchd,power_mw,62.8249
-bchd,setup_slack_ns,-0.04784
+bchd,setup_slack_ns,-0.086617
 bchd,synth_cells,7928
 bchd,timed_endpoints,11051
-bchd,wire_length_um,1.35993e+06
+bchd,wire_length_um,1.37901e+06
 bchd_engine,bench_clean_latency_cycles,6
 bchd_engine,cell_area_um2,340436
 bchd_engine,core_area_um2,1.1398e+06

@@ -19,19 +19,19 @@ and in the list below.
 | Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, r08 |
 | Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload`, r08 |
 | Full-path rate x P/8 | at most 150 cycles a sector | 133.000 (P = 8) | top bench `test=full_path`, r08 |
-| Setup slack at sign-off, slow corner | 0 ns | engine +0.231 ns; top -0.181 ns (one input path), -0.047 ns at an AXI output | r08 (`88223f7`, top `8eb322d`) |
-| Hold slack at sign-off, every corner | 0 ns | engine +0.045 ns; top -0.086 ns (slow), -0.048 ns (fast) | r08 (`88223f7`, top `8eb322d`) |
-| Flat setup and hold, slow and fast | 0 ns | setup -0.047 ns, hold -0.061 ns | `make check-flat`, r08 (`8eb322d`) |
+| Setup slack at sign-off, slow corner | 0 ns | engine +0.231 ns; top met inside, -0.087 ns at three AXI4-Lite ready outputs | r08 (`88223f7`) |
+| Hold slack at sign-off, every corner | 0 ns | engine +0.045 ns; top +0.046 ns (slow), -0.032 ns (fast) | r08 (`88223f7`) |
+| Flat setup and hold, slow and fast | 0 ns | setup -0.087 ns (AXI4-Lite outputs), hold -0.032 ns (fast) | `make check-flat`, r08 (`88223f7`) |
 | Engine utilization | 52% | 52.3% with scan flops | `check-final-engine`, r08 |
 | Engine cells | estimate 17,500, limit 35,000 | 15,812 synthesized | r08 |
-| Static IR drop, chip straps as sources | 1.5% a level, 3% a rail | top 0.15%; engine 1.67% at `8eb322d` (cause fixed in `88223f7`, not yet measured by this check) | `make check-ir`, r08 |
-| Static IR drop, sign-off | 1.5% a level | pass at both levels (engine at `88223f7`) | r08 |
+| Static IR drop, chip straps as sources | 1.5% a level, 3% a rail | engine 0.71% (VDD), top 0.16% (VSS), 0.87% together | `make check-ir`, r08 (`88223f7`) |
+| Static IR drop, sign-off | 1.5% a level | pass at both levels | r08 (`88223f7`) |
 | DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | r08 |
-| Power, top bench workload | not limited | engine 11.8 mW, block 63.9 mW | r08 |
+| Power, top bench workload | not limited | engine 11.8 mW, block 63.4 mW | r08 (`88223f7`) |
 | Scan shift through every chain | passes | passes on both final netlists | `make scan-sim`, r08 |
 | Outline | 2.5:1, channels at most 40 um | top 3,992 x 1,595 um, engine 987 x 1,179 um, channels 11.5 um | r08, `check-final-*` |
 | Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.6% | `make coverage`, `f772c45` |
-| Mutants caught, top | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | r08 (`8eb322d`) |
+| Mutants caught, top | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | r08 (`88223f7`) |
 | Mutants caught, engine | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 | r08 (`88223f7`) |
 | Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes, final files clean | CI, `check-withdrawn-final` |
 
@@ -45,18 +45,16 @@ trees with the SRAMs and the engines hung at the registers' mean arrival and `ax
 port logic fenced into the band between them, routing with no overflow, antenna repair, fill without decap, an ECO
 stage, and the engine's views for each corner written one session at a time. `make signoff` has run end to end from
 clean checkouts (r07, r08), and `make handoff` has built the hand-off views of both levels (r07). At the engine the
-sign-off command passes everything but two loads and the checks that follow from stale pending rows; at the top it
-passes DRC, LVS, routing, antennas, IR, power, clocks, crossings, equivalence, gate simulation, coverage, the bench
-and mutants (r08).
+sign-off command passes everything but two loads (that run also failed on pending rows and recorded figures, both
+brought up to date since); at the top it passes DRC, LVS, routing, antennas, IR, power, clocks, crossings,
+equivalence, gate simulation, coverage, the bench and mutants (r08).
 
 Open, each with its figure in `signoff/pending` and its record:
 - Two engine registers drive 316 fF and 306 fF against 300 fF on nets routed round bank 1 (r08).
 - The top's timing repair after routing crashes the detailed router, and repair that keeps the routed wires stops on
-  RSZ-0074, so the top's ECO repairs antennas only (r07). Its routed timing misses setup on `out_ready` (-0.181 ns) and
-  the AXI4-Lite ready outputs (-0.047 ns), and hold by 0.086 ns; six reorder bank write inputs are over their
-  transition limit and seven buffers over their load limit (r08). The top's `levels` check fails while the engine's
-  run fails.
-- The top of `88223f7`, whose engine is the one above, had not finished its rebuild when r08 was written.
+  RSZ-0074, so the top's ECO repairs antennas only (r07). Its routed timing misses the AXI4-Lite ready outputs by
+  0.087 ns and hold at the fast corner by 0.032 ns; three pins are just over the slew limit and five repair buffers
+  over their load limit (r08). The top's `levels` check fails while the engine's run fails.
 - The flow buffers the 41 unread AXI4-Lite inputs, and those buffers drive nothing (r08).
 - Five mutants at the top and four in the engine survive: one needs an engine to hold more than four sectors, which
   the top's pins cannot force (the engine bench does), one needs 2^18 corrected bits, and the others change only
