@@ -100,6 +100,10 @@ three pins just over the slew limit, and five repair buffers on the nets to the 
 is 63.4 mW. The record failure was the cell area (284,053 against 277,099 um2); the top's figures were renewed with
 ``signoff run --only size,routing,placement,slack --record`` on this build.
 
+With the pending rows and figures of this commit, ``signoff run --only electrical,slack,clocks,ir,record`` on the
+engine and ``--only electrical,slack,clocks,levels,record`` on the top of this build read OPEN for every miss above and
+PASS for the rest (own out folders).
+
 Own checks at 88223f7: ``check-ir`` passes (engine VDD 0.711%, top VSS 0.159%), ``check-final-*``,
 ``check-withdrawn-final`` and ``scan-sim`` pass, and ``check-flat`` fails with setup -0.087 ns (the AXI4-Lite outputs)
 and hold -0.032 ns at the fast corner.
