@@ -80,6 +80,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Block outline, 2.5:1, set by the row of four engines at 52% utilization: 3,991.68 x 1,595.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 6368000
+
 # One sector per 133 cycles with half the sectors on the full path (workload run)
 [[goal]]
 figure = "bench_mixed_cycles_per_sector"

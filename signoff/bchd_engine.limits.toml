@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_clean_latency_cycles"
 max = 8
+
+# Engine outline at the specification's 52% utilization of the frozen netlist with scan flops: 986.88 x 1,179.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 1164000
