@@ -8,10 +8,11 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
-# build/ is a link to a folder outside the checkout, so that run-time copies of kit files never sit inside it
+# build/ is a link to a folder outside the checkout, so that run-time copies of kit files never sit inside it.
+# A missing build/ always gets a new, empty folder, so a clean checkout never reuses an earlier build.
 BUILD_ROOT ?= /var/cache/bchd-build
 ifeq ($(wildcard $(BUILD)),)
-$(shell folder=$(BUILD_ROOT)/$$(printf '%s' '$(CURDIR)' | sha256sum | cut -c1-12); mkdir -p $$folder && ln -sfn $$folder $(BUILD))
+$(shell mkdir -p $(BUILD_ROOT) && ln -sfn $$(mktemp -d $(BUILD_ROOT)/build.XXXXXX) $(BUILD))
 endif
 
 include $(wildcard mk/*.mk)
