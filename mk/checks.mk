@@ -130,6 +130,33 @@ check-final-selftest:
 		echo "check-final-selftest: FAIL, the moved engine was not caught (exit $$status)"; exit 1; \
 	fi
 
+# Two neighbouring egress pins swapped must break the pin order
+check-pins-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@printf '%s\n' "read_db $(FINAL_TOP_ODB)" \
+		"foreach name {out_valid out_ready} {" \
+		"  set box [lindex [[lindex [[[ord::get_db_block] findBTerm \$$name] getBPins] 0] getBoxes] 0]" \
+		"  set layer(\$$name) [[\$$box getTechLayer] getName]" \
+		"  set size(\$$name) [list [ord::dbu_to_microns [\$$box getDX]] [ord::dbu_to_microns [\$$box getDY]]]" \
+		"  set centre(\$$name) [list [ord::dbu_to_microns [expr {([\$$box xMin] + [\$$box xMax]) / 2}]] \\" \
+		"    [ord::dbu_to_microns [expr {([\$$box yMin] + [\$$box yMax]) / 2}]]]" \
+		"}" \
+		"place_pin -pin_name out_valid -layer \$$layer(out_valid) -location \$$centre(out_ready) \\" \
+		"  -pin_size \$$size(out_valid) -force_to_die_boundary -placed_status" \
+		"place_pin -pin_name out_ready -layer \$$layer(out_ready) -location \$$centre(out_valid) \\" \
+		"  -pin_size \$$size(out_ready) -force_to_die_boundary -placed_status" \
+		"write_db $(CHECKS_DIR)/selftest/swapped.odb" > $(CHECKS_DIR)/selftest/swap.tcl
+	@rm -f $(CHECKS_DIR)/selftest/swapped.odb; \
+	$(OPENROAD) -no_init -no_splash -exit $(CHECKS_DIR)/selftest/swap.tcl > $(CHECKS_DIR)/selftest/swap.log 2>&1 \
+		|| { cat $(CHECKS_DIR)/selftest/swap.log; echo "check-pins-selftest: FAIL, no swapped copy"; exit 1; }
+	@$(call final_floorplan,bchd,$(CHECKS_DIR)/selftest/swapped.odb,$(CHECKS_DIR)/selftest/swapped.log); \
+	status=$$?; grep -E "^FAIL" $(CHECKS_DIR)/selftest/swapped.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL pins/order/egress: out_ready at .* is not past out_valid" $(CHECKS_DIR)/selftest/swapped.log; then \
+		echo "check-pins-selftest: PASS, the swapped pair was caught"; \
+	else \
+		echo "check-pins-selftest: FAIL, the swapped pair was not caught (exit $$status)"; exit 1; \
+	fi
+
 # Every final netlist, database, GDS and the engine's views
 WITHDRAWN_FILES ?= $(sort $(foreach level,bchd_engine bchd,$(addprefix $(BUILD)/$(level)/final/final.,v odb gds)) \
 	$(addprefix $(BUILD)/bchd_engine/views/,bchd_engine.lef bchd_engine_slow.lib bchd_engine_typ.lib bchd_engine_fast.lib) \
@@ -149,7 +176,7 @@ check-withdrawn-selftest:
 	fi
 
 # Every check runs, and the target fails if any of them did
-CHECKS := check-final-engine check-final-top check-withdrawn-final check-ir check-flat
+CHECKS := check-final-engine check-final-top check-withdrawn-final check-ir check-flat check-cells
 
 checks:
 	@failed=""; \
@@ -160,7 +187,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 
-checks-selftest: check-flat-selftest check-ir-selftest check-final-selftest check-withdrawn-selftest
+checks-selftest: check-flat-selftest check-ir-selftest check-final-selftest check-withdrawn-selftest check-pins-selftest check-cells-selftest
 
 .PHONY: check-flat check-flat-selftest check-ir check-ir-selftest check-final-engine check-final-top \
-	check-final-selftest check-withdrawn-final check-withdrawn-selftest checks checks-selftest
+	check-final-selftest check-pins-selftest check-withdrawn-final check-withdrawn-selftest checks checks-selftest

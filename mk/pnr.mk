@@ -26,7 +26,7 @@ PNR_KIT := $(addprefix $(PNR_PLATFORM)/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.l
 		$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,lib/$(macro)_$(corner).lib)))
 
 # Inputs of each stage besides the stage before it
-pnr_inputs_floorplan = flow/$(1)/floorplan.tcl $(PNR_NETLIST_$(1)) $(PNR_ABSTRACTS_$(1))
+pnr_inputs_floorplan = flow/$(1)/floorplan.tcl constraints/$(1)/pin_order.txt $(PNR_NETLIST_$(1)) $(PNR_ABSTRACTS_$(1))
 pnr_inputs_scan = flow/lib/scan.tcl
 pnr_inputs_grid = flow/$(1)/grid.tcl
 pnr_inputs_place = flow/lib/place.tcl flow/lib/stitch.tcl $(PNR_SDC_$(1))

@@ -19,14 +19,20 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: all steps passed"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
-# Hand-off views of both levels, copied from the final databases' outputs
+# Hand-off views of both levels, copied from the final databases' outputs, with the
+# committed pin order and constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 
+# The modes' constraints as the sign-off configuration names them, with the two files they
+# source from their own folder, which keep their names so that the sources still resolve
+handoff_sdc = $(addprefix constraints/$(1)/,func.sdc shift.sdc flow.sdc $(1).sdc)
+
 define handoff_level
 handoff-$(1): $(call pnr_odb,$(1),final) $(PNR_BUILD)/$(1)/final/final.gds $(PNR_BUILD)/$(1)/views/$(1).lef \
-		$(foreach corner,$(HANDOFF_CORNERS),$(PNR_BUILD)/$(1)/views/$(1)_$(corner).lib)
-	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+		$(foreach corner,$(HANDOFF_CORNERS),$(PNR_BUILD)/$(1)/views/$(1)_$(corner).lib) \
+		$(call handoff_sdc,$(1)) constraints/$(1)/pin_order.txt
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/constraints
 	cp $(PNR_BUILD)/$(1)/final/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(PNR_BUILD)/$(1)/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_BUILD)/$(1)/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/;)
@@ -34,8 +40,10 @@ handoff-$(1): $(call pnr_odb,$(1),final) $(PNR_BUILD)/$(1)/final/final.gds $(PNR
 	cp $(PNR_BUILD)/$(1)/final/final_pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_BUILD)/$(1)/final/$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 	cp $(PNR_BUILD)/$(1)/final/final.sdc $(HANDOFF_DIR)/$(1)/$(1).sdc
-	scripts/check_withdrawn.sh $(HANDOFF_DIR)/$(1)/*
-	@ls -l $(HANDOFF_DIR)/$(1)
+	cp $(call handoff_sdc,$(1)) $(HANDOFF_DIR)/$(1)/constraints/
+	cp constraints/$(1)/pin_order.txt $(HANDOFF_DIR)/$(1)/$(1)_pin_order.txt
+	scripts/check_withdrawn.sh $$$$(find $(HANDOFF_DIR)/$(1) -type f | sort)
+	@ls -lR $(HANDOFF_DIR)/$(1)
 endef
 $(foreach level,bchd_engine bchd,$(eval $(call handoff_level,$(level))))
 

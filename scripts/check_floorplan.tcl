@@ -186,52 +186,48 @@ foreach name {VDD VSS} {
   result [expr {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0}] supply_pins/$name "pins on TopMetal1"
 }
 
-proc group {patterns} {
-  set found {}
-  foreach port $::ports {
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        lappend found $port
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# A group lies on one side, in port-list order along the edge, and between two bounds
-proc check_group {item names side direction low high} {
-  if {[llength $names] == 0} {
-    result 0 pins/$item "no port matches"
-    return
-  }
+# A group lies on its edge in file order
+proc check_order {item names side} {
   set previous ""
-  set ok 1
-  set detail "[llength $names] pins on the $side edge"
   foreach name $names {
     if {![dict exists $::pin_side $name] || [dict get $::pin_side $name] ne $side} {
-      set ok 0
-      set detail "$name is not on the $side edge"
-      break
+      result 0 pins/order/$item "$name is not on the $side edge"
+      return
     }
     set at [dict get $::pin_at $name]
-    if {$at < $low || $at > $high} {
-      set ok 0
-      set detail [format "%s at %.2f is outside %.2f to %.2f" $name $at $low $high]
-      break
+    if {$previous ne "" && $at <= [dict get $::pin_at $previous]} {
+      result 0 pins/order/$item [format "%s at %.2f um is not past %s at %.2f um, which the file puts before it" \
+        $name $at $previous [dict get $::pin_at $previous]]
+      return
     }
-    if {$previous ne "" && ($direction * ($at - $previous) <= 0)} {
-      set ok 0
-      set detail "$name is out of port-list order"
-      break
-    }
-    set previous $at
+    set previous $name
   }
-  result $ok pins/$item $detail
+  result [expr {[llength $names] > 0}] pins/order/$item "[llength $names] pins on the $side edge in file order"
 }
 
+# Every pin of a set between two bounds along its edge
+proc check_span {item names low high} {
+  set outside {}
+  foreach name $names {
+    if {![dict exists $::pin_at $name] || [dict get $::pin_at $name] < $low || [dict get $::pin_at $name] > $high} {
+      lappend outside $name
+    }
+  }
+  result [expr {[llength $names] > 0 && [llength $outside] == 0}] pins/span/$item \
+    [format "%d pins between %.2f and %.2f um, outside: %s" [llength $names] $low $high [lrange $outside 0 9]]
+}
+
+# Extent of the placed pins of a set along their edge
 proc span {names} {
-  set positions [lmap name $names {dict get $::pin_at $name}]
+  set positions {}
+  foreach name $names {
+    if {[dict exists $::pin_at $name]} {
+      lappend positions [dict get $::pin_at $name]
+    }
+  }
+  if {[llength $positions] == 0} {
+    return {Inf -Inf}
+  }
   return [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
 }
 
@@ -283,20 +279,56 @@ foreach port $ports {
 }
 result [expr {[llength $unplaced] == 0}] pins/placed "[llength $ports] ports, unplaced: [lrange $unplaced 0 9]"
 
-if {$level eq "bchd_engine"} {
-  set scan [group {scan_* test_mode}]
-  set cw [group {cw_*}]
-  set clock [group {clk rst_n}]
-  set out [group {dec_* stat_*}]
-  check_group scan $scan south 1 $die_x0 $die_x1
-  check_group cw $cw south 1 $die_x0 $die_x1
-  check_group clock $clock south 1 $die_x0 $die_x1
-  check_group dec_stat $out south 1 $die_x0 $die_x1
-  if {[llength $scan] && [llength $cw] && [llength $clock] && [llength $out]} {
-    result [expr {[lindex [span $scan] 1] < [lindex [span $clock] 0] && [lindex [span $clock] 1] < [lindex [span $cw] 0] &&
-                  [lindex [span $cw] 1] < [lindex [span $out] 0]}] pins/sides \
-      "scan, then clk and rst_n, then cw_, then dec_ and stat_, west to east"
+# Pin order, from the file the floorplan read: every port listed once, each group in
+# order, and each edge holding exactly its groups, one after the other in file order
+set pin_groups [read_pin_order [file join $root $pin_order]]
+lassign [pin_order_mismatch $pin_groups $ports] missing extra
+result [expr {[llength $missing] == 0 && [llength $extra] == 0}] pins/file \
+  "$pin_order, not listed: [lrange $missing 0 9], not ports: [lrange $extra 0 9]"
+foreach group $pin_groups {
+  lassign $group name side names
+  check_order $name $names $side
+}
+foreach side {south west north east} {
+  set expected {}
+  foreach group $pin_groups {
+    if {[lindex $group 1] eq $side} {
+      set expected [concat $expected [lindex $group 2]]
+    }
   }
+  set placed {}
+  dict for {name pin} $pin_side {
+    if {$pin eq $side} {
+      lappend placed [list $name [dict get $pin_at $name]]
+    }
+  }
+  set placed [lmap pair [lsort -real -index 1 $placed] {lindex $pair 0}]
+  set detail "[llength $placed] pins in file order"
+  for {set index 0} {$index < max([llength $placed], [llength $expected])} {incr index} {
+    if {[lindex $placed $index] ne [lindex $expected $index]} {
+      set detail "pin [expr {$index + 1}] along the edge is [lindex $placed $index], the file has [lindex $expected $index]"
+      break
+    }
+  }
+  result [expr {$placed eq $expected}] pins/edge/$side $detail
+}
+
+if {$level eq "bchd_engine"} {
+  set core_x0 [microns [$core xMin]]
+  set core_width [microns [$core dx]]
+  foreach row $pin_rows {
+    lassign $row from to names
+    check_span [join $names +] [lindex [pin_group_ports $pin_groups $names] 1] \
+      [expr {$core_x0 + $from * $core_width - 1}] [expr {$core_x0 + $to * $core_width + 1}]
+  }
+  set rows [lmap names {scan clock codeword {status decoded}} {span [lindex [pin_group_ports $pin_groups $names] 1]}]
+  set ok 1
+  for {set index 1} {$index < [llength $rows]} {incr index} {
+    if {[lindex $rows [expr {$index - 1}] 1] >= [lindex $rows $index 0]} {
+      set ok 0
+    }
+  }
+  result $ok pins/arrangement "scan, then clk and rst_n, then cw_, then stat_ and dec_, west to east"
 
   # Banks face to face at the north end, bank 0 at the edge with its pins down
   set banks [by_master RM_IHPSG13_2P_512x32_c2_bm_bist]
@@ -402,19 +434,13 @@ if {$level eq "bchd_engine"} {
     set gap_x1 [microns [[[lindex $banks 2] getBBox] xMin]]
     set channel_y0 [microns [[[lindex $banks 0] getBBox] yMax]]
     set channel_y1 [microns [[[lindex $engines 0] getBBox] yMin]]
-    set egress [group {out_*}]
-    set clock [group {clk rst_n}]
-    check_group ingress [group {in_*}] south 1 $die_x0 $ring_x0
-    check_group egress $egress south 1 $gap_x0 $gap_x1
-    check_group clock $clock south 1 $gap_x0 $gap_x1
-    if {[llength $egress] && [llength $clock]} {
-      result [expr {[lindex [span $clock] 1] < [lindex [span $egress] 0]}] pins/clock_at_gap_west \
-        "clk and rst_n west of the egress pins"
-    }
-    check_group axi_clock [group {axi_clk axi_rst_n}] west 1 $channel_y0 $channel_y1
-    check_group axi [group {s_axi_*}] west 1 $channel_y0 $channel_y1
-    check_group irq [group {irq}] west 1 $channel_y0 $channel_y1
-    check_group test [group {scan_en test_mode scan_in* scan_out*}] west 1 $channel_y0 $channel_y1
+    set clock [lindex [pin_group_ports $pin_groups clock] 1]
+    set egress [lindex [pin_group_ports $pin_groups egress] 1]
+    check_span ingress [lindex [pin_group_ports $pin_groups ingress] 1] $die_x0 $ring_x0
+    check_span egress_gap [concat $clock $egress] $gap_x0 $gap_x1
+    result [expr {[lindex [span $clock] 1] < [lindex [span $egress] 0]}] pins/clock_at_gap_west \
+      "clk and rst_n west of the egress pins"
+    check_span west [lindex [pin_group_ports $pin_groups {registers test}] 1] $channel_y0 $channel_y1
   }
 }
 

@@ -81,33 +81,13 @@ puts [format "macros: ring at x %.2f, banks at x %.2f %.2f %.2f %.2f, egress gap
   $ring_x $bank_x(0) $bank_x(1) $bank_x(2) $bank_x(3) [expr {$egress_x1 - $egress_x0}] [expr {$channel_y1 - $channel_y0}]]
 
 # Pins
-set ports [port_order $netlist $design]
+set pin_groups [read_pin_order $pin_order]
+check_pin_order $pin_groups
 set pin_margin [expr {$macro_halo + 5}]
-place_pin_row [ports_matching $ports $ingress_pins] south [expr {$margin_x + $pin_margin}] [expr {$ring_x - $pin_margin}]
-place_pin_row [ports_matching $ports $egress_pins] south [expr {$egress_x0 + $pin_margin}] [expr {$egress_x1 - $pin_margin}]
-place_pin_row [ports_matching $ports $west_pins] west [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]
+place_pin_groups $pin_groups {ingress} [expr {$margin_x + $pin_margin}] [expr {$ring_x - $pin_margin}]
+place_pin_groups $pin_groups {clock egress} [expr {$egress_x0 + $pin_margin}] [expr {$egress_x1 - $pin_margin}]
+place_pin_groups $pin_groups {registers test} [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]
 check_pins_placed
-
-# Reset synchronizers beside the AXI4-Lite pins. The ready outputs fall with the core
-# reset at a clk edge that can lie in the middle of an axi_clk cycle, which leaves them
-# about 1.2 ns from the synchronizer, so it is fenced at the west end of the channel.
-set reset_members {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $reset_unit [$inst getName]]} {
-    lappend reset_members $inst
-  }
-}
-if {[llength $reset_members] == 0} {
-  fail "no instance matches $reset_unit"
-}
-set region [odb::dbRegion_create [ord::get_db_block] reset_unit]
-odb::dbBox_create $region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $channel_y0] \
-  [ord::microns_to_dbu [expr {$margin_x + $reset_fence_width}]] [ord::microns_to_dbu $channel_y1]
-set group [odb::dbGroup_create $region reset_unit]
-foreach inst $reset_members {
-  $group addInst $inst
-}
-puts [format "fence: %d instances of %s at the west end, %.0f um wide" [llength $reset_members] $reset_unit $reset_fence_width]
 
 # Rows, cut under the engines, the macros and their halos. The channels between the
 # engines are left without rows, since a rail there would meet no strap.

@@ -19,18 +19,14 @@ set ingress_gap 120.0
 set macro_spacing 30.0
 set egress_gap_min 150.0
 set logic_channel_min 100.0
-set reset_unit {u_reset/*}
-set reset_fence_width 40.0
 set macro_regions {}
 
-# Pins in port-list order, west to east on the south edge and south to north on the
-# west edge. Ingress sits west of the ring, clk, rst_n and egress in the gap between
-# reorder banks 1 and 2, the rest on the west edge beside the logic channel.
+# Pins in the committed pin order. Ingress sits west of the ring, clk, rst_n and egress
+# in the gap between reorder banks 1 and 2, the rest on the west edge beside the logic
+# channel.
+set pin_order constraints/bchd/pin_order.txt
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-set ingress_pins {in_*}
-set egress_pins {clk rst_n out_*}
-set west_pins {axi_clk axi_rst_n s_axi_* irq scan_en test_mode scan_in* scan_out*}
 
 # Scan, ten chains at the pins, eight of them through the engines
 set scan_chains 10
@@ -60,7 +56,10 @@ set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine
 # Repair. The slew and load margins leave room for the extracted wires, which
 # the placement and global-route estimates understate: the engines' data inputs
 # were driven with loads up to 361 fF against 300 fF.
-set design_margins {-slew_margin 20 -cap_margin 20}
+# A net longer than 700 um is buffered, since repair sizes from straight-line
+# estimates that cross the banks and engines, while the routes go round them
+# (the plan derives the length from the weakest driver's 300 fF limit).
+set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
 set eco_hold_margin 0.1
 

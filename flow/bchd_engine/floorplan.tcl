@@ -97,11 +97,11 @@ if {[llength $members] == 0} {
 }
 
 # Pins
-set ports [port_order $netlist $design]
-foreach group $pin_groups {
-  lassign $group side from to patterns
-  place_pin_row [ports_matching $ports $patterns] $side \
-    [expr {$margin_x + $from * $core_width}] [expr {$margin_x + $to * $core_width}]
+set pin_groups [read_pin_order $pin_order]
+check_pin_order $pin_groups
+foreach row $pin_rows {
+  lassign $row from to names
+  place_pin_groups $pin_groups $names [expr {$margin_x + $from * $core_width}] [expr {$margin_x + $to * $core_width}]
 }
 check_pins_placed
 

@@ -20,17 +20,19 @@ set band_prefix u_buffer/
 set band_density 0.6
 set macro_regions {bank_ports}
 
-# Pins, all on the south edge, west to east, each group in port-list order. The scan
-# pins take the west end, nearest the top's scan pins on its west edge, and clk and
-# rst_n sit in the middle, under the tree's root. The data pins lie under the column
-# beside the banks, where the units that write and read the banks are kept.
+# Pins, all on the south edge in the committed pin order, each row of groups spread
+# between two fractions of the core width. The scan pins take the west end, nearest
+# the top's scan pins on its west edge, and clk and rst_n sit in the middle, under the
+# tree's root. The data pins lie under the column beside the banks, where the units
+# that write and read the banks are kept.
+set pin_order constraints/bchd_engine/pin_order.txt
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-set pin_groups {
-  {south 0.03 0.08 {scan_* test_mode}}
-  {south 0.48 0.50 {clk rst_n}}
-  {south 0.73 0.84 {cw_*}}
-  {south 0.86 0.99 {dec_* stat_*}}
+set pin_rows {
+  {0.03 0.08 {scan}}
+  {0.48 0.50 {clock}}
+  {0.73 0.84 {codeword}}
+  {0.86 0.99 {status decoded}}
 }
 
 # Scan, two chains of their own
@@ -59,7 +61,10 @@ set macro_clock_latency {}
 # Repair. The slew and load margins leave room for the extracted wires, which
 # the placement and global-route estimates understate: a bank's data inputs ended
 # 6% over their slew limit and a register's load 10% over its limit.
-set design_margins {-slew_margin 20 -cap_margin 20}
+# A net longer than 700 um is buffered, since repair sizes from straight-line
+# estimates that cross the banks and engines, while the routes go round them
+# (the plan derives the length from the weakest driver's 300 fF limit).
+set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
 set setup_margin 0.05
 set hold_margin 0.05

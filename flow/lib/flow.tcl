@@ -149,49 +149,6 @@ proc master_size {master_name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Ports in the order of the module header, buses bit 0 first
-proc port_order {netlist top} {
-  set handle [open $netlist]
-  set text [read $handle]
-  close $handle
-  if {![regexp -indices "module\\s+\\\\?$top\\s*\\(" $text start]} {
-    fail "module $top not found in $netlist"
-  }
-  set header_end [string first ");" $text [lindex $start 1]]
-  set header [string range $text [expr {[lindex $start 1] + 1}] [expr {$header_end - 1}]]
-  set body [string range $text $header_end [string first endmodule $text $header_end]]
-  set ranges [dict create]
-  foreach {match msb lsb name} [regexp -all -inline {(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?\\?([^\s;]+)\s*;} $body] {
-    dict set ranges $name [list $msb $lsb]
-  }
-  set ports {}
-  foreach name [split [regsub -all {[\s\\]} $header ""] ,] {
-    lassign [dict get $ranges $name] msb lsb
-    if {$msb eq ""} {
-      lappend ports $name
-      continue
-    }
-    set step [expr {$msb >= $lsb ? 1 : -1}]
-    for {set bit $lsb} {$bit != $msb + $step} {incr bit $step} {
-      lappend ports "$name\[$bit\]"
-    }
-  }
-  return $ports
-}
-
-proc ports_matching {ports patterns} {
-  set found {}
-  foreach port $ports {
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        lappend found $port
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # Tracks
 proc make_cell_tracks {} {
   # The platform's own tracks miss the cells' grid. These pitches match the 0.48 um
@@ -283,6 +240,9 @@ proc buffer_held_inputs {} {
       continue
     }
     set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
