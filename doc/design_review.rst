@@ -4,7 +4,8 @@ BCHD design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it:
 area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. A second reading of the plan and the requirements added R11 to R15. R16 came from the first
-synthesis and changes the plan's BM; it has not yet been read by reviewers outside the work. Each finding is kept
+synthesis and changes the plan's BM. A later reading of the plan with it, by a reader outside the work, added R17 and
+R18. Each finding is kept
 with its failing case, the fix now in the plan and the specification, and the test or run that covers it. A finding
 stays open until its test or run has landed and passed.
 
@@ -81,7 +82,7 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - minor
      - No change: the limits are twice each estimate on purpose. Utilization is held by the project's floorplan
        check.
-     - The floorplan check (engine utilization 52%), and the die-area goal to be added at RTL freeze.
+     - The floorplan check (engine utilization 52%), and the die-area goals in the limits of both levels.
    * - R10
      - A rate taken from the egress interval depends on where its window ends, and reads 133.005 with ``in_ready``
        never low.
@@ -96,8 +97,8 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - Each reset is synchronized in assertion and release to its own clock, so every path from one domain's reset
        into the other starts at a clock edge and is timed.
      - Top runs ``test=core_reset`` and ``test=axi_reset``, each with 16 resets whose pins change inside a clock
-       cycle while accesses are offered, and timing of the reset paths between the domains at placement. The
-       crossings check of the sign-off command has not run yet.
+       cycle while accesses are offered, timing of the reset paths between the domains, and the sign-off
+       command's crossings check, which passes at the top (r08).
    * - R12
      - Word 127 completes a reorder slot before the status is in the ring. With four engines and a tag write at
        one port, the head sector can leave with the status of the sector 256 earlier.
@@ -126,8 +127,8 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The chip delivers the clocks within 0.25 ns, which is added to the uncertainty between the clocks in both
        directions and stated in the integration notes.
-     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks). Setup is timed at placement; hold is
-       not timed until the clock tree is built.
+     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks), timed at sign-off. In r08 hold between
+       the clocks misses by 0.032 ns at the fast corner, into the AXI4-Lite read data (``signoff/pending``).
    * - R16
      - The first synthesis put the engine at 25,639 cells against 17,500, half of it in BM at two cycles an
        iteration, which is far faster than the 532-cycle Chien search that it only has to overlap.
@@ -136,3 +137,21 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
        engine drops to 15,228 cells. The Chien width stays 8 (R2).
      - Engine run ``test=saturate`` (534 cycles a full-path sector), top runs ``test=workload`` and
        ``test=full_path``, and runs r01 and r03.
+   * - R17
+     - With the measured 534 cycles a full-path sector, four engines finish one full-path sector per 534/4 = 133.5
+       cycles, not 133. The waiting stages take up the half cycle a sector, so top run ``test=full_path`` (112
+       sectors, window from sector 16 to 96) reads 133.000, and an all-full-path stream first stalls the ingress at
+       about its 1,770th sector. The figure meets 150 either way, but it is not the sustained rate.
+     - minor
+     - Top run ``test=full_path`` measures in steady state, over about 2,400 sectors with its window after the
+       stall point. The plan states 534/4 = 133.5 and why a short run reads 133.
+     - Top run ``test=full_path``.
+   * - R18
+     - The plan's figures for P = 6 (the eighth of a run of 32 full-path sectors done 870 + 177 x 7 = 2,109 cycles
+       after its dispatch) assumed BM at two cycles an iteration. With BM at 184 cycles the first sector is done
+       about 1,030 cycles after its dispatch and the eighth about 2,269, past the 2,128 cycles that 16 reorder
+       slots allow.
+     - minor
+     - The figures in the plan's Chien width and rates section are recomputed. P = 6 now misses by more, so the
+       choice of P = 8 stands with a wider margin.
+     - The plan; no run is needed.

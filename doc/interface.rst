@@ -137,20 +137,31 @@ The slave has the usual AXI4-Lite ports, each prefixed ``s_axi_``: ``awvalid``, 
 ``awprot[2:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
 ``arvalid``, ``arready``, ``araddr[7:0]``, ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``,
 ``rresp[1:0]``. ``awprot`` and ``arprot`` are ignored. The interrupt output ``irq`` is high while any enabled status
-bit is set.
+bit is set. Every output comes straight from an ``axi_clk`` register, except ``bresp`` and ``rresp``, which are tied
+to OKAY.
 
-A write is accepted in the cycle in which ``awvalid`` and ``wvalid`` are both high: ``awready`` and ``wready`` are then
-high together for that one cycle. ``bvalid`` follows in the next cycle and no further write is accepted until the
-response is taken. A read is accepted when ``arvalid`` is high and no read response is waiting, and ``rvalid``
-follows in the next cycle with the value the register held at the acceptance edge. Every response is OKAY.
+The ready outputs are registered, so a transfer is accepted one cycle after the slave first sees it. A write needs
+``awvalid`` and ``wvalid`` together, and the master may raise them in either order. At an ``axi_clk`` edge at which
+the slave is open (see Resets below), sees ``awvalid`` and ``wvalid`` both high, has ``awready`` low and has no write
+response waiting, it raises ``awready`` and ``wready`` together for the next cycle. The write is accepted at the end
+of that cycle, and ``bvalid`` is high from there until the response is taken. A read works the same way with
+``arvalid``, ``arready`` and ``rvalid``, and ``rdata`` holds the value the register had at the acceptance edge. A
+response is waiting at an edge when its valid is high and its ready is low there, so a response taken at an edge
+lets the next transfer of its channel be seen at the same edge. Each ready is therefore high for exactly one cycle
+per transfer, and at most one write and one read are accepted every two cycles. Writes and reads are independent of
+each other.
+
+For example, if ``arvalid`` rises after ``axi_clk`` edge 0 and ``rready`` is held high, the read is seen at edge 1,
+``arready`` is high from edge 1 to edge 2, the read is accepted at edge 2, ``rvalid`` is high from edge 2 to edge 3
+and the response is taken at edge 3. A second read already waiting is seen at edge 3 and accepted at edge 4.
+
 Addresses are byte addresses, and bits 1:0 are ignored. A write takes effect only in the bytes whose ``wstrb`` bit is
 set. Reads of unmapped addresses return zero, and writes to them or to read-only registers have no effect.
 
-``awready``, ``wready`` and ``arready`` are low at every ``axi_clk`` edge that ends a cycle during any part of which
-either domain was in reset. A
-response already waiting when a reset of the core domain alone begins is still delivered. A transfer accepted at the
-edge at which the ``axi_clk`` domain enters reset gets no response; every other accepted transfer gets its response,
-also over a core reset.
+A ready output is high only in a cycle that starts at an open edge, and no part of such a cycle lies in a reset of
+either domain. A response already waiting when a reset of the core domain alone begins is still delivered. A
+transfer accepted at the edge at which the ``axi_clk`` domain enters reset gets no response. Every other accepted
+transfer gets its response, also over a core reset.
 
 Registers
 ~~~~~~~~~
@@ -214,10 +225,45 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and is synchronized inside the block, in both assertion and release, to its
-own clock by two flip-flops. A domain is in reset from the second rising edge of its clock after its reset pin falls,
-until the second rising edge after the pin rises. The core reset then passes through a pipeline of two more stages to
-the engines: the engines' ``rst_n`` falls with the synchronized core reset and rises two ``clk`` cycles after
-it. The core domain counts as in reset until the last stage has released. Both clocks must run while a
+own clock by two flip-flops. Below, edge n after a pin change is the n-th rising edge of the named clock that follows
+the change, for a change away from a clock edge. An event at edge n takes effect just after that edge, so edge n
+itself still works normally.
+
+The ``axi_clk`` domain enters reset at ``axi_clk`` edge 2 after ``axi_rst_n`` falls and leaves it at edge 2 after the
+pin rises. The core reset runs through three more ``clk`` stages before it reaches any core register, so that the
+AXI4-Lite side has closed at least one core cycle before the core enters reset, and then through two more stages to
+the engines. The engines' ``rst_n`` falls with the top's core registers and rises two cycles after them. The core
+domain counts as in reset from the fall of the top's core reset until the engines' ``rst_n`` has risen.
+
+=======================================  ======================  ======================
+Event, at ``clk`` edge                   after ``rst_n`` falls   after ``rst_n`` rises
+=======================================  ======================  ======================
+Synchronized core reset changes          2                       2
+AXI4-Lite side closed (first, last)      3                       6
+Top's core registers reset, released     5                       5
+Engines' ``rst_n`` falls, rises          5                       7
+=======================================  ======================  ======================
+
+The AXI4-Lite slave is open at an ``axi_clk`` edge unless a domain closes it there. The core domain closes it at
+every ``axi_clk`` edge from ``clk`` edge 3 after ``rst_n`` falls to ``clk`` edge 6 after ``rst_n`` rises, both
+included, for any reset that the synchronizer sees, however short. The ``axi_clk`` domain closes it at every
+``axi_clk`` edge from edge 2 after ``axi_rst_n`` falls to edge 2 after the pin rises, both included. When both resets
+overlap, the slave is closed at every edge that either domain closes. Since a ready output rises only at an open edge and a transfer is accepted one
+cycle later (see AXI4-Lite above), the following holds for both phases of ``clk`` against ``axi_clk``:
+
+=================  ===============================================  ==============================================
+Reset pin          Last possible acceptance                         First acceptance of a transfer already offered
+=================  ===============================================  ==============================================
+``rst_n``          ``clk`` edge 3 or 4 after the fall, whichever    ``clk`` edge 9 or 10 after the rise, whichever
+                   is an ``axi_clk`` edge                           is an ``axi_clk`` edge
+``axi_rst_n``      ``axi_clk`` edge 2 after the fall, with no       ``axi_clk`` edge 4 after the rise
+                   response
+=================  ===============================================  ==============================================
+
+An access first offered in the ``axi_clk`` cycle that starts at the first open edge after a reset is seen at the end
+of that cycle and accepted one cycle later, as at any other time. After a core reset that first open edge is ``clk``
+edge 7 or 8 after the rise, whichever is an ``axi_clk`` edge, which is the edge at which the engines' ``rst_n`` rises
+or the one after it. After an ``axi_clk`` reset it is ``axi_clk`` edge 3 after the rise. Both clocks must run while a
 reset is asserted.
 
 A reset of the core domain alone discards every sector in flight, clears the counters, ``IRQ_STATUS``, the sequence
@@ -229,8 +275,7 @@ the first cycle after the core domain leaves reset, and a word offered then is a
 
 A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
 any transfer in progress on the AXI4-Lite ports (see AXI4-Lite above), and leaves traffic, counters and ``IRQ_STATUS`` untouched. ``irq``
-is low during it, since ``IRQ_ENABLE`` is zero. An access in the first ``axi_clk`` cycle after either domain leaves
-reset is accepted.
+is low during it, since ``IRQ_ENABLE`` is zero.
 
 Partition ports
 ---------------

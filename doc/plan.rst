@@ -93,16 +93,38 @@ overlaps it. BM therefore only has to finish within 532 cycles. The first synthe
 iteration on about 25 general multipliers, which held half of the engine's cells (run r01), so it was folded onto
 three shared multipliers that move one coefficient a cycle: 12 iterations of 14 cycles and a seeding pass, 184
 cycles a sector, with every operand and product in a register. The locator, its scaling and its length are the same
-as before, and the engine bench still measures 534 cycles a full-path sector. Four engines then finish one full-path sector per 532/4 = 133 cycles, exactly the ingress word rate of
-133 words a sector. With half the sectors on the full path the average load is half of that, but the workload
-includes a run of 32 full-path sectors, which must keep pace on its own. Take P = 6: each engine gets 8 of the run,
-and the eighth finishes about 870 + 177 x 7 = 2,109 cycles after its dispatch. The reorder buffer's 16 slots allow
-16 x 133 = 2,128 cycles from dispatch to release, and the sector still needs its 128 egress cycles, so the ingress
-stalls. Random traffic already costs 134 to 136 cycles a sector at P = 5 and 147 at P = 4. P is therefore 8, the
-largest width the requirements accept, and the size is corrected to fit it rather than the other way round.
+as before.
 
-With every sector on the full path the rate is 133 cycles at P = 8 in steady state, against a target of
+The engine bench measures 534 cycles a full-path sector, two more than the Chien search itself (engine run
+``test=saturate``). Four engines therefore finish one full-path sector per 534/4 = 133.5 cycles, half a cycle slower
+than the ingress word rate of 133 words a sector. With half the sectors on the full path the engines are loaded to
+about half of that, and the difference never shows. With every sector on the full path it shows only slowly. The half
+cycle a sector piles up in the engines' waiting stages and the reorder buffer, and an all-full-path stream is expected
+to stall the ingress for the first time at about its 1,770th sector. A shorter run reads 133.000 at the ingress,
+although its egress interval already shows 133.5, so the all-full-path rate is measured in a run that goes on well
+past that point, with its window after it. In steady state it is 133.5 cycles a sector at P = 8, against a target of
 150 x 8/P = 150.
+
+The width itself is set by the workload's run of 32 full-path sectors, which must keep pace on its own. Each engine
+gets 8 of the run, one every 4 x 133 = 532 cycles. The first of them needs 133 cycles to arrive, 4 for the input
+register, the syndrome pipeline and the zero test, 184 in BM and then its Chien search. Each later one waits only for
+the Chien search before it, since its BM overlaps that search. The reorder buffer's 16 slots allow 16 x 133 = 2,128
+cycles from dispatch to release, which must also hold the sector's 128 egress cycles.
+
+=  ============  ===========================  =======================  ====================
+P  Chien search  First sector done            Eighth sector done       Result
+=  ============  ===========================  =======================  ====================
+8  532 cycles    133 + 4 + 184 + 532 = 853    853 + 7 x 2 = 867        last word out at 995
+6  709 cycles    133 + 4 + 184 + 709 = 1,030  1,030 + 7 x 177 = 2,269  ingress stalls
+=  ============  ===========================  =======================  ====================
+
+Times are cycles after the sector's dispatch. The row for P = 8 takes the measured 534 cycles a sector, two more than
+the 532 between dispatches. At P = 6 each Chien search takes 709 - 532 = 177 cycles more than that interval, so the
+eighth sector of the run is not even finished when its 2,128 cycles are over. The two cycles a sector that the bench
+adds at P = 8 are left out there, and would make it 14 cycles later still. Random traffic already costs 134 to 136
+cycles a sector at P = 5 and 147 at P = 4 (queueing estimates from the design review, made with the earlier BM and not
+redone). P is therefore 8, the largest width the requirements accept, and the size is corrected to fit it rather than
+the other way round.
 
 Clean-sector latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -146,8 +168,11 @@ would reach the other, running domain without a launch clock: the AXI4-Lite read
 ``axi_clk`` edge that the master still sees high, or the core could see the clear toggle change in mid-cycle. Each
 reset is therefore synchronized in both assertion and release to its own clock, by two flip-flops whose first stage
 alone sees the raw reset. Every path from one domain's reset to the other domain then starts at a clock edge and is
-timed. The core reset passes two more pipeline stages on its way to the engines, and the core counts as in reset
-until the last stage has released.
+timed. The AXI4-Lite ready outputs are registers, closed by the core's synchronizer output, and the core reset
+passes three more stages before it reaches a core register, so the ready outputs close at least one core cycle
+before the core enters reset in either phase of ``axi_clk``. Two more stages take it to the engines, and the core
+counts as in reset until the last stage has released. The slave opens again at the ``axi_clk`` edge at which the
+engines' reset releases, or at the next one.
 
 Interrupt status bits are set in the core domain, so that no one-cycle event is missed by the half-rate clock. A
 write-one-to-clear toggles a bit on ``axi_clk``, and the core turns the change into a pulse of exactly one core cycle
@@ -233,6 +258,19 @@ egress (a buffer manager farther away) and 7.0 ns on the AXI4-Lite ports and ``i
 both directions since the ready signals belong to the same neighbour, and counted from the mean clock arrival at the
 registers. The engine's pins get 3.5 ns each way, its share of a cycle that crosses the top's channel.
 
+Repair limits
+~~~~~~~~~~~~~
+
+Repair sizes drivers and inserts buffers from estimated wires, while sign-off reads the extracted ones, which are
+longer and heavier wherever a route has to go round a bank or an engine. The flow therefore repairs slew and load
+with 20% margins, and it buffers every net whose estimated length passes 700 um. That length comes from the weakest
+driver's load limit. A register output may drive 300 fF at the slow corner, which leaves 240 fF after the margin and
+about 210 fF for wire once some 30 fF of pins are taken off. The extracted wires of the routed engine in r08 carried
+0.181 fF/um at the median and 0.223 fF/um at the 90th percentile, over the 611 nets longer than 300 um, and the nets
+longer than 500 um were routed 1.27 times their bounding box at the median, mostly round bank 1. So a net may be
+about 210 / (0.223 x 1.27) = 741 um long by the estimate, which we round down to 700 um. In r08 two such nets from
+the band to the Chien unit reached 316 fF and 306 fF, and with the limit they were split (r09).
+
 RTL freeze
 ----------
 
@@ -247,3 +285,10 @@ Changes after the freeze:
   engine assertion fired in the cycles before the engine's reset arrived through the top's reset pipeline. The
   register has no reader, and synthesis drops it; the engine's netlist still moved from 15,228 to 15,812 cells
   (logic area 257,326 to 260,893 um2), which changes its outline (r07).
+- The AXI4-Lite outputs all come from ``axi_clk`` registers. Reason: at sign-off of the routed top (r08) the three
+  ready outputs missed their output budget by 0.087 ns. They were combinational from the core's reset state, and
+  ``u_reset/core_settled`` is a ``clk`` register that launches in the middle of an ``axi_clk`` cycle, so against the
+  7.0 ns output delay the path had only about 1.2 ns. Each ready is now a registered pulse of one cycle, raised after
+  the slave has seen the valids, so a transfer is accepted one ``axi_clk`` cycle after it is first offered. The ready
+  registers see the core's synchronizer output directly, and the core reset passes three more ``clk`` stages before
+  any core register, which delays the core reset by three cycles in both directions. ``core_settled`` is gone.

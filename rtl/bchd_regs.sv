@@ -41,7 +41,9 @@ module bchd_regs (
 
   localparam logic [31:0] IDENTITY = 32'h4243_4844;
 
-  logic             open;
+  logic             write_ready;
+  logic             write_waiting;
+  logic             read_waiting;
   logic             write_accept;
   logic             read_accept;
   logic             write_low_byte;
@@ -63,13 +65,15 @@ module bchd_regs (
   logic [3:0]       uncorrectable_clk;
   logic             read_clk;
 
-  // Handshakes, closed while either domain is in reset
-  assign open = axi_rst_n && core_open;
-  assign write_accept = s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && open;
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
-  assign s_axi_arready = !s_axi_rvalid && open;
+  // Handshakes. Each ready is a registered one-cycle pulse raised after the valids are seen, so the
+  // ports are driven from registers only. core_open falls early enough that a transfer accepted at
+  // the end of the pulse never meets a core register in reset.
+  assign write_waiting = s_axi_bvalid && !s_axi_bready;
+  assign read_waiting = s_axi_rvalid && !s_axi_rready;
+  assign write_accept = s_axi_awvalid && s_axi_wvalid && write_ready;
   assign read_accept = s_axi_arvalid && s_axi_arready;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -82,10 +86,14 @@ module bchd_regs (
       refresh_threshold <= 4'd8;
       irq_enable <= 3'd0;
       clear_toggle <= 3'd0;
+      write_ready <= 1'b0;
+      s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
       irq <= 1'b0;
     end else begin
+      write_ready <= core_open && s_axi_awvalid && s_axi_wvalid && !write_ready && !write_waiting;
+      s_axi_arready <= core_open && s_axi_arvalid && !s_axi_arready && !read_waiting;
       if (write_low_byte && write_word == 6'h01)
         refresh_threshold <= s_axi_wdata[3:0];
       if (write_low_byte && write_word == 6'h02)

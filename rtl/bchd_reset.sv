@@ -1,8 +1,8 @@
 // Reset synchronizers of both domains and the pipelined core reset.
-// Each raw reset enters only the D input of its synchronizer, which follows the pin in both
-// directions, and the synchronizer output drives the asynchronous resets of its domain. The core
-// reset then runs through two more stages, shared by the four engines, and the core counts as in
-// reset until the last one has released. In test mode both synchronizer outputs are held inactive.
+// Each raw reset enters only the D input of its synchronizer. The core reset then passes three
+// more stages before it reaches a core register, because the AXI4-Lite ready registers see the
+// synchronizer output and must close a core cycle ahead of the reset in either phase of axi_clk,
+// and two more to the engines. In test mode the resets are held inactive.
 module bchd_reset (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,9 +17,9 @@ module bchd_reset (
 );
 
   logic       core_sync;
+  logic [2:0] core_delay;
   logic       axi_sync;
   logic       engine_stage;
-  logic       core_settled;
 
   // Synchronizers
   synchronizer #(
@@ -40,8 +40,13 @@ module bchd_reset (
     .q    (axi_sync)
   );
 
-  assign core_reset_n = core_sync || test_mode;
   assign axi_reset_n = axi_sync || test_mode;
+
+  // Core reset delay, following the synchronizer both ways
+  always_ff @(posedge clk)
+    core_delay <= {core_delay[1:0], core_sync};
+
+  assign core_reset_n = core_delay[2] || test_mode;
 
   // Engine reset pipeline
   always_ff @(posedge clk or negedge core_reset_n)
@@ -53,16 +58,13 @@ module bchd_reset (
       engine_reset_n <= engine_stage;
     end
 
-  // One cycle ahead of the engines' release, for registered ready outputs
+  // One cycle ahead of the engines' release
   assign core_release = engine_stage;
 
-  // An AXI4-Lite cycle spans two core cycles, and its ready outputs must be low if the core was in
-  // reset during either of them. core_settled covers the older core cycle and the synchronizer
-  // output the newer one, so this path starts at a core edge in the middle of the AXI4-Lite cycle
-  // and is taken before the reset tree. core_settled has no reset for the same reason.
-  always_ff @(posedge clk)
-    core_settled <= engine_reset_n;
-
-  assign core_open = core_sync && core_settled;
+  // Low from the synchronizer's fall until the engines release. The delay stages fill the gap
+  // that a short reset would otherwise leave between the synchronizer's rise and the fall of
+  // engine_stage, and engine_stage reopens the AXI4-Lite side at the edge at which the engines
+  // leave reset.
+  assign core_open = core_sync && core_delay[0] && core_delay[1] && engine_stage;
 
 endmodule

@@ -15,12 +15,16 @@ module bchd_tb;
   localparam int FILES = 5;
 
   // Scoreboard limits
-  localparam int MAX_SECTORS = 4096;
+  localparam int MAX_SECTORS = 131072;
   localparam int MAX_IN_FLIGHT = 16;
   localparam int MAX_THRESHOLD_CHANGES = 1024;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int STALL_LIMIT = 30000;
   localparam int LONG_SECTORS = 2080;
+  localparam int FULL_PATH_SECTORS = 2600;
+  localparam int FULL_PATH_WINDOW_FIRST = 2300;
+  localparam int FULL_PATH_WINDOW_SECTORS = 296;
+  localparam int CORRECTED_SECTORS = 87500;
 
   // Timing of the ordering cases, taken from the design's path latencies in simulation. A clean sector's status
   // record leaves its engine 168 cycles sooner after its frame end than a solver sector's, and a frame that starts
@@ -339,12 +343,19 @@ module bchd_tb;
     return class_records[class_id][random_below(class_records[class_id].size())];
   endfunction
 
-  // Reset windows, as clk edge numbers whose sampled cycle lies inside the reset
+  // Reset windows, as clk edge numbers. A domain is in reset for the cycles sampled at the edges from its
+  // reset_first to its reset_last, and the AXI4-Lite slave is closed at the axi_clk edges of each close window.
+  // Pin edges are the last clk edges before the pins changed.
+  longint core_fall_edge;
+  longint core_rise_edge;
   longint core_reset_first;
   longint core_reset_last;
+  longint core_close_first;
+  longint core_close_last;
   longint axi_reset_first;
   longint axi_reset_last;
-  longint axi_reset_fall;
+  longint axi_close_first;
+  longint axi_close_last;
   longint judge_core_from;
   longint judge_axi_from;
 
@@ -356,9 +367,23 @@ module bchd_tb;
     return edge_index >= axi_reset_first && edge_index <= axi_reset_last;
   endfunction
 
-  // An axi_clk cycle spans two core cycles and is blocked when either lies in a core reset
-  function automatic bit axi_blocked(input longint edge_index);
-    return axi_in_reset(edge_index) || (edge_index >= core_reset_first && edge_index <= core_reset_last + 1);
+  function automatic bit slave_open(input longint edge_index);
+    return !(edge_index >= core_close_first && edge_index <= core_close_last)
+           && !(edge_index >= axi_close_first && edge_index <= axi_close_last);
+  endfunction
+
+  // The first axi_clk edge at or after a clk edge
+  function automatic longint axi_edge_from(input longint edge_index);
+    return (edge_index % 2 == 1) ? edge_index : edge_index + 1;
+  endfunction
+
+  // First open edges after the current resets
+  function automatic longint core_first_open();
+    return axi_edge_from(core_close_last + 1);
+  endfunction
+
+  function automatic longint axi_first_open();
+    return axi_close_last + 2;
   endfunction
 
   // Threshold history, so a sector may carry any threshold that was in force during its life
@@ -628,7 +653,7 @@ module bchd_tb;
     if (late_after_reset && in_valid && in_ready)
       fail($sformatf("%s (edge %0d, the pin rose after edge %0d) was accepted only at edge %0d",
                      "a word offered in the first cycle after the core reset", core_reset_last + 1,
-                     core_reset_last - 4, edge_index));
+                     core_rise_edge, edge_index));
     if (frame_open && in_valid && !in_ready)
       fail($sformatf("in_ready is low in mid-frame, at word %0d of sector %0d (tag %03h)",
                      frame_length, frame_seq, expect_tag[frame_seq]));
@@ -768,11 +793,14 @@ module bchd_tb;
                      started - head, jobs.size()));
   end
 
-  // AXI4-Lite master, which samples at an axi_clk edge and drives a little after it
+  // AXI4-Lite master, which samples at an axi_clk edge and drives a little after it. The slave's readies are
+  // registered, so every access waits for them, and a write's address and data may be taken at different edges.
   bit axi_busy;
   bit axi_abort;
   longint last_read_edge;
   longint last_write_edge;
+  bit address_taken;
+  bit data_taken;
   bit write_taken;
   bit read_taken;
   bit response_b;
@@ -782,7 +810,9 @@ module bchd_tb;
 
   task automatic axi_step();
     @(posedge axi_clk);
-    write_taken = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+    address_taken = s_axi_awvalid && s_axi_awready;
+    data_taken = s_axi_wvalid && s_axi_wready;
+    write_taken = address_taken && data_taken;
     read_taken = s_axi_arvalid && s_axi_arready;
     response_b = s_axi_bvalid && s_axi_bready;
     response_r = s_axi_rvalid && s_axi_rready;
@@ -821,6 +851,29 @@ module bchd_tb;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     s_axi_arprot = 3'(random32());
+  endtask
+
+  // Steps until the offered write has both its address and its data taken, each valid falling after its own
+  // handshake, or until an AXI4-Lite reset or the given edge
+  task automatic await_write(input longint give_up, output bit done);
+    bit address_done;
+    bit data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    do begin
+      axi_step();
+      if (address_taken) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end while (!(address_done && data_done) && !axi_abort && clk_edge < give_up);
+    done = address_done && data_done;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
   endtask
 
   function automatic void write_accepted(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobe);
@@ -863,16 +916,13 @@ module bchd_tb;
   endtask
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
+    bit done;
     axi_acquire();
     axi_step();
     present_write(address, value, strobe);
-    do
-      axi_step();
-    while (!write_taken && !axi_abort);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
+    await_write(NEVER, done);
     axi_idle_address();
-    if (!axi_abort) begin
+    if (done) begin
       write_accepted(address, value, strobe);
       do
         axi_step();
@@ -881,8 +931,8 @@ module bchd_tb;
     axi_release();
   endtask
 
-  // A write and a read, each offered in the axi_clk cycle that ends at its given edge and accepted there. An edge
-  // of -1 leaves that access out.
+  // A write and a read, each accepted at its given edge. The slave sees an access one axi_clk cycle before it
+  // accepts it, so each is offered two cycles ahead. An edge of -1 leaves that access out.
   task automatic axi_timed(input longint write_edge, input logic [7:0] write_address, input logic [31:0] value,
                            input longint read_edge, input logic [7:0] read_address, output logic [31:0] read_value);
     longint start;
@@ -892,7 +942,7 @@ module bchd_tb;
     write_done = write_edge < 0;
     read_done = read_edge < 0;
     start = write_done ? read_edge : (read_done ? write_edge : (write_edge < read_edge ? write_edge : read_edge));
-    start = start - 2;
+    start = start - 4;
     if (clk_edge >= start || start % 2 == 0)
       fail("bench: a timed AXI4-Lite access was scheduled too late or off an axi_clk edge");
     read_value = 32'd0;
@@ -918,9 +968,9 @@ module bchd_tb;
         read_value = response_data;
         read_done = 1'b1;
       end
-      if (clk_edge == write_edge - 2)
+      if (clk_edge == write_edge - 4)
         present_write(write_address, value, 4'hF);
-      if (clk_edge == read_edge - 2)
+      if (clk_edge == read_edge - 4)
         present_read(read_address);
       if (write_done && read_done)
         break;
@@ -936,13 +986,18 @@ module bchd_tb;
       fail($sformatf("%s: register %02h read %08h, expected %08h", what, address, value, expected));
   endtask
 
-  // AXI4-Lite protocol monitor
+  // AXI4-Lite protocol monitor. The slave raises a ready for exactly one cycle after an open edge at which it sees
+  // the valids of that channel, has that ready low and has no response of the channel waiting. The monitor holds
+  // the readies to exactly that and checks every response against the accepted transfers.
   int write_outstanding;
   int read_outstanding;
   longint write_due;
   longint read_due;
-  longint write_accept_edge;
-  longint read_accept_edge;
+  bit previous_awvalid;
+  bit previous_wvalid;
+  bit previous_awready;
+  bit previous_arvalid;
+  bit previous_arready;
   bit previous_bvalid;
   bit previous_bready;
   bit previous_rvalid;
@@ -953,31 +1008,35 @@ module bchd_tb;
     longint x;
     bit write_accept;
     bit read_accept;
+    bit write_ready_due;
+    bit read_ready_due;
     bit in_reset;
     x = clk_edge;
     in_reset = axi_in_reset(x);
     if (x >= judge_axi_from) begin
-      write_accept = s_axi_awvalid && s_axi_awready;
+      write_accept = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
       read_accept = s_axi_arvalid && s_axi_arready;
-      if (write_accept != (s_axi_wvalid && s_axi_wready))
-        fail("awready and wready were not high together with awvalid and wvalid");
-      if (axi_blocked(x)) begin
-        if (write_accept)
-          fail("a write was accepted in an axi_clk cycle in which a domain was in reset");
-        if (read_accept)
-          fail("a read was accepted in an axi_clk cycle in which a domain was in reset");
-        if (s_axi_awready || s_axi_wready || s_axi_arready)
-          fail("awready, wready or arready is high in an axi_clk cycle in which a domain is in reset");
+      if (s_axi_awready != s_axi_wready)
+        fail("awready and wready differ");
+
+      // Readies, from what the slave saw one edge earlier
+      write_ready_due = previous_awvalid && previous_wvalid && !previous_awready
+                        && !(previous_bvalid && !previous_bready);
+      read_ready_due = previous_arvalid && !previous_arready && !(previous_rvalid && !previous_rready);
+      if (!slave_open(x - 2)) begin
+        if (s_axi_awready || s_axi_arready)
+          fail($sformatf("a ready is high in the cycle after edge %0d, at which the slave is closed by a reset",
+                         x - 2));
       end else begin
-        if (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && write_outstanding == 0 && !write_accept)
-          fail("a write with awvalid and wvalid high and no response waiting was not accepted");
-        if (s_axi_arvalid && !s_axi_rvalid && read_outstanding == 0 && !read_accept)
-          fail("a read with arvalid high and no response waiting was not accepted");
+        if (s_axi_awready && !write_ready_due)
+          fail("awready is high, but the slave did not see a write it could take at the edge before");
+        if (!s_axi_awready && write_ready_due)
+          fail("awready is low, although the slave saw awvalid and wvalid with no response waiting");
+        if (s_axi_arready && !read_ready_due)
+          fail("arready is high, but the slave did not see a read it could take at the edge before");
+        if (!s_axi_arready && read_ready_due)
+          fail("arready is low, although the slave saw arvalid with no response waiting");
       end
-      if (write_accept && s_axi_bvalid && !s_axi_bready)
-        fail("a write was accepted while the previous write response was waiting");
-      if (read_accept && s_axi_rvalid && !s_axi_rready)
-        fail("a read was accepted while a read response was waiting");
 
       if (in_reset) begin
         if (x >= axi_reset_first + 2 && (s_axi_bvalid || s_axi_rvalid))
@@ -986,43 +1045,63 @@ module bchd_tb;
           fail("irq is high during the AXI4-Lite reset");
         write_outstanding = 0;
         read_outstanding = 0;
+        write_due = -1;
+        read_due = -1;
       end else begin
         if (s_axi_bvalid && (write_outstanding == 0 || s_axi_bresp != 2'b00))
           fail("bvalid without an accepted write, or a response other than OKAY");
         if (s_axi_rvalid && (read_outstanding == 0 || s_axi_rresp != 2'b00))
           fail("rvalid without an accepted read, or a response other than OKAY");
-        if (x == write_due && !s_axi_bvalid && axi_reset_fall < write_accept_edge)
-          fail("bvalid did not follow in the cycle after the write was accepted");
-        if (x == read_due && !s_axi_rvalid && axi_reset_fall < read_accept_edge)
-          fail("rvalid did not follow in the cycle after the read was accepted");
-        if (previous_bvalid && !previous_bready && !s_axi_bvalid && axi_reset_fall < x - 2)
+        if (x == write_due && !s_axi_bvalid)
+          fail("bvalid is not high in the cycle after the write was accepted");
+        if (x == read_due && !s_axi_rvalid)
+          fail("rvalid is not high in the cycle after the read was accepted");
+        if (previous_bvalid && !previous_bready && !s_axi_bvalid)
           fail("bvalid fell before the write response was taken");
-        if (previous_rvalid && !previous_rready && (!s_axi_rvalid || s_axi_rdata != previous_rdata)
-            && axi_reset_fall < x - 2)
+        if (previous_rvalid && !previous_rready && (!s_axi_rvalid || s_axi_rdata != previous_rdata))
           fail("the read response changed or vanished before it was taken");
         if (s_axi_bvalid && s_axi_bready && write_outstanding > 0)
           write_outstanding--;
         if (s_axi_rvalid && s_axi_rready && read_outstanding > 0)
           read_outstanding--;
-        if (write_accept) begin
+
+        // A transfer accepted at the edge at which the axi_clk domain enters reset gets no response
+        if (write_accept && x != axi_close_first) begin
           write_outstanding++;
           write_due = x + 2;
-          write_accept_edge = x;
         end
-        if (read_accept) begin
+        if (read_accept && x != axi_close_first) begin
           read_outstanding++;
           read_due = x + 2;
-          read_accept_edge = x;
         end
       end
       if (write_accept || read_accept || s_axi_bvalid || s_axi_rvalid)
         last_progress_edge = x;
     end
+    previous_awvalid = s_axi_awvalid;
+    previous_wvalid = s_axi_wvalid;
+    previous_awready = s_axi_awready;
+    previous_arvalid = s_axi_arvalid;
+    previous_arready = s_axi_arready;
     previous_bvalid = s_axi_bvalid;
     previous_bready = s_axi_bready;
     previous_rvalid = s_axi_rvalid;
     previous_rready = s_axi_rready;
     previous_rdata = s_axi_rdata;
+  end
+
+  // Every AXI4-Lite output and irq comes from an axi_clk register, so none may change at the clk edge in the middle
+  // of an axi_clk cycle
+  logic [41:0] axi_outputs_middle;
+
+  always @(posedge clk) begin : axi_output_monitor
+    logic [41:0] outputs;
+    outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+               s_axi_rresp, irq};
+    if (clk_edge % 2 == 0)
+      axi_outputs_middle = outputs;
+    else if (clk_edge > judge_axi_from && outputs != axi_outputs_middle)
+      fail("an AXI4-Lite output or irq changed at the clk edge in the middle of an axi_clk cycle");
   end
 
   // Resets, changed between clock edges: on the falling edge, or anywhere inside a clk cycle away from both edges
@@ -1039,23 +1118,34 @@ module bchd_tb;
     end
   endtask
 
+  // The core closes the AXI4-Lite slave from clk edge 3 after the pin falls to edge 6 after it rises. Its
+  // registers are reset just after edge 5 after the fall, and the engines leave reset just after edge 7 after the
+  // rise.
   task automatic assert_core_reset(input bit anywhere = 1'b0);
     pin_moment(anywhere);
     rst_n = 1'b0;
-    core_reset_first = clk_edge + 3;
+    core_fall_edge = clk_edge;
+    core_close_first = clk_edge + 3;
+    core_close_last = NEVER;
+    core_reset_first = clk_edge + 6;
     core_reset_last = NEVER;
   endtask
 
   task automatic release_core_reset(input bit anywhere = 1'b0);
     pin_moment(anywhere);
     rst_n = 1'b1;
-    core_reset_last = clk_edge + 4;
+    core_rise_edge = clk_edge;
+    core_close_last = clk_edge + 6;
+    core_reset_last = clk_edge + 7;
   endtask
 
+  // The axi_clk domain is in reset and closes the slave from axi_clk edge 2 after the pin falls to edge 2 after it
+  // rises
   task automatic assert_axi_reset(input bit anywhere = 1'b0);
     pin_moment(anywhere);
     axi_rst_n = 1'b0;
-    axi_reset_fall = clk_edge;
+    axi_close_first = next_axi_edge_after(clk_edge) + 2;
+    axi_close_last = NEVER;
     axi_reset_first = next_axi_edge_after(clk_edge) + 4;
     axi_reset_last = NEVER;
     axi_abort = 1'b1;
@@ -1066,6 +1156,7 @@ module bchd_tb;
   task automatic release_axi_reset(input bit anywhere = 1'b0);
     pin_moment(anywhere);
     axi_rst_n = 1'b1;
+    axi_close_last = next_axi_edge_after(clk_edge) + 2;
     axi_reset_last = next_axi_edge_after(clk_edge) + 2;
   endtask
 
@@ -1248,13 +1339,33 @@ module bchd_tb;
     check_registers("after the workload");
   endtask
 
+  // Four engines finish a full-path sector every 133.5 cycles, and the waiting stages take up the half cycle until
+  // the ingress first waits, at sector 2,256 in simulation, so a shorter run reads 133. The window starts after that
+  // and spans a multiple of four sectors, one turn of the engines each.
   task automatic test_full_path();
     real rate;
-    watchdog_limit = 100000;
-    for (int i = 0; i < 112; i++)
+    real early;
+    int first_stall;
+    watchdog_limit = 400000;
+    for (int i = 0; i < FULL_PATH_SECTORS; i++)
       queue_sector(next_record(CLASS_FULL_PATH));
     wait_quiet();
-    report_rate("full_path_cycles_per_sector", 16, 96, rate);
+
+    first_stall = -1;
+    for (int i = 1; i < FULL_PATH_SECTORS && first_stall < 0; i++)
+      if (in_first_edge[i] - in_first_edge[i - 1] > longint'(CODEWORD_WORDS))
+        first_stall = i;
+    if (first_stall < 0)
+      $display("the ingress never waited at the start of a sector");
+    else
+      $display("the ingress first waited at the start of sector %0d", first_stall);
+    if (first_stall >= FULL_PATH_WINDOW_FIRST)
+      fail($sformatf("bench: the ingress first waited at sector %0d, inside the rate window from sector %0d",
+                     first_stall, FULL_PATH_WINDOW_FIRST));
+    early = real'(in_first_edge[96] - in_first_edge[16]) / 80.0;
+    $display("ingress interval %0.3f cycles per sector over sectors 16 to 96, before the waiting stages fill", early);
+    report_rate("full_path_cycles_per_sector", FULL_PATH_WINDOW_FIRST,
+                FULL_PATH_WINDOW_FIRST + FULL_PATH_WINDOW_SECTORS, rate);
     $display("FIGURE chien_bits_per_cycle %0d", CHIEN_BITS);
     if (rate * real'(CHIEN_BITS) / 8.0 > 150.0)
       fail($sformatf("the full-path rate is %0.3f cycles per sector, above 150 at 8 bits a cycle", rate));
@@ -1340,7 +1451,7 @@ module bchd_tb;
       end
       axi_read(ADDR_IRQ_STATUS, value);
     join
-    expected_edge = next_axi_edge_after(core_reset_last + 1);
+    expected_edge = core_first_open() + 2;
     if (last_read_edge != expected_edge)
       fail($sformatf("a read offered during the core reset was accepted at edge %0d, expected %0d", last_read_edge,
                      expected_edge));
@@ -1355,7 +1466,7 @@ module bchd_tb;
     // The other phase of axi_clk, with a write offered during the reset
     wait_cycles(1500);
     wait_mid_traffic(30, 120, 40, 120);
-    if (clk_edge % 2 == (core_reset_first - 3) % 2)
+    if (clk_edge % 2 == core_fall_edge % 2)
       @(posedge clk);
     accepted_after_reset = 1'b0;
     assert_core_reset();
@@ -1366,7 +1477,7 @@ module bchd_tb;
       end
       axi_write(ADDR_THRESHOLD, 32'd6);
     join
-    expected_edge = next_axi_edge_after(core_reset_last + 1);
+    expected_edge = core_first_open() + 2;
     if (last_write_edge != expected_edge)
       fail($sformatf("a write offered during the core reset was accepted at edge %0d, expected %0d", last_write_edge,
                      expected_edge));
@@ -1426,10 +1537,16 @@ module bchd_tb;
     // Cut frames whose rest keeps the held tag
     held_tag_reset_case(1);
     held_tag_reset_case(60);
-    held_tag_reset_case(127);
+    held_tag_reset_case(124);
 
     // A reset around a status record on its way to the ring
     record_reset_sweep(5, 17);
+
+    // Accesses at the edges of a core reset
+    core_reset_access_sweep(1'b0);
+    core_reset_access_sweep(1'b1);
+    for (int access = 0; access < 3; access++)
+      first_access_case(1'b1, 1'b0, access);
 
     // Pins that move anywhere inside a cycle, with accesses around them and traffic going on
     queue_random(40, 5);
@@ -1437,6 +1554,184 @@ module bchd_tb;
     check_registers("after the core resets with held tags and accesses");
     $display("%0d core resets, %0d sectors discarded, %0d unfinished sectors dropped at the egress", core_resets,
              sectors_discarded, partial_sectors_dropped);
+  endtask
+
+  // An access seen by the slave before a core reset closes it is accepted one cycle later with the values from
+  // before the reset. One seen later waits for the reopening at clk edge 7 or 8 after the pin rises, and is accepted
+  // one cycle after that with the values after the reset. Each access is offered at one axi_clk edge of a window
+  // around the cycle in which the core registers enter reset (just after clk edge 5 after the fall), with the pin
+  // falling in either phase of axi_clk.
+  task automatic core_reset_access_sweep(input bit is_write);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int shift = -3; shift <= 1; shift++) begin
+        logic [31:0] counts [4];
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [7:0] address;
+        longint fall_edge;
+        longint offer_edge;
+        longint accept_edge;
+        longint response_edge;
+        longint seen_edge;
+        int engine;
+
+        // A counter that a core reset clears, and a threshold that it keeps
+        wait_quiet();
+        queue_sector(next_record(CLASS_CLEAN));
+        wait_quiet();
+        read_sector_counts(counts);
+        engine = 0;
+        for (int e = 3; e >= 0; e--)
+          if (counts[e] != 0)
+            engine = e;
+        if (counts[engine] == 0)
+          fail("bench: no sector counted before a core reset");
+        data = 32'(1 + random_below(15));
+        address = is_write ? ADDR_THRESHOLD : 8'(8'h10 + 16 * engine);
+        if (is_write && data[3:0] == threshold_now())
+          data = data ^ 32'h1;
+
+        fall_edge = clk_edge + 40;
+        if (fall_edge % 2 != phase)
+          fall_edge++;
+        offer_edge = (fall_edge % 2 == 0) ? fall_edge + 5 : fall_edge + 4;
+        offer_edge = offer_edge + 2 * shift;
+        accept_edge = -1;
+        response_edge = -1;
+        value = 32'd0;
+        fork
+          begin
+            axi_acquire();
+            while (clk_edge < offer_edge)
+              axi_step();
+            if (clk_edge != offer_edge)
+              fail("bench: an access around a core reset missed its edge");
+            if (is_write)
+              present_write(address, data, 4'hF);
+            else
+              present_read(address);
+            do
+              axi_step();
+            while (!(is_write ? write_taken : read_taken) && clk_edge < offer_edge + 200);
+            if (!(is_write ? write_taken : read_taken))
+              fail($sformatf("a %s offered around a core reset was not accepted within 200 cycles",
+                             is_write ? "write" : "read"));
+            accept_edge = clk_edge;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            s_axi_arvalid = 1'b0;
+            axi_idle_address();
+            if (is_write)
+              write_accepted(address, data, 4'hF);
+            do
+              axi_step();
+            while (!(is_write ? response_b : response_r) && clk_edge < accept_edge + 40);
+            if (is_write ? response_b : response_r) begin
+              response_edge = clk_edge;
+              value = response_data;
+            end
+            axi_release();
+          end
+          begin
+            if (shift % 2 == 0) begin
+              wait_edge(fall_edge);
+              assert_core_reset(1'b0);
+            end else begin
+              wait_edge(fall_edge - 1);
+              assert_core_reset(1'b1);
+            end
+            if (core_fall_edge != fall_edge)
+              fail("bench: a core reset pin missed its edge");
+            wait_cycles(3 + random_below(6));
+            release_core_reset(1'b1);
+          end
+        join
+        wait_core_ready();
+
+        // The slave sees the access at every edge from offer_edge + 2 until it is open there
+        seen_edge = offer_edge + 2;
+        while (!slave_open(seen_edge))
+          seen_edge += 2;
+        if (accept_edge != seen_edge + 2)
+          fail($sformatf("a %s offered after edge %0d, with the core reset pin falling after edge %0d, was accepted at edge %0d, expected %0d",
+                         is_write ? "write" : "read", offer_edge, fall_edge, accept_edge, seen_edge + 2));
+        if (response_edge != accept_edge + 2)
+          fail($sformatf("the response to a %s accepted at edge %0d around a core reset came at edge %0d",
+                         is_write ? "write" : "read", accept_edge, response_edge));
+        if (is_write) begin
+          expect_register(ADDR_THRESHOLD, data, "REFRESH_THRESHOLD written around a core reset");
+        end else begin
+          if (value != ((accept_edge <= fall_edge + 5) ? counts[engine] : 32'd0))
+            fail($sformatf("SECTORS_%0d read %0d when accepted at edge %0d, %0d edges after the core reset pin fell",
+                           engine, value, accept_edge, accept_edge - fall_edge));
+          check_cleared("after a core reset around a read");
+        end
+      end
+    end
+  endtask
+
+  // Resets of the core domain, the axi_clk domain or both, and an access offered in the axi_clk cycle that starts
+  // at the first edge at which the slave is open again. The slave sees it at the end of that cycle and accepts it
+  // one cycle later. A counter reads 0 after a core reset, and REFRESH_THRESHOLD its reset value after an AXI4-Lite
+  // reset. Access 0 is a read, 1 a write and 2 both in the same cycle.
+  task automatic first_access_case(input bit core, input bit axi, input int access);
+    logic [31:0] counts [4];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] read_address;
+    longint first_open;
+    longint write_edge;
+    longint read_edge;
+    int engine;
+    wait_quiet();
+    queue_sector(next_record(CLASS_CLEAN));
+    wait_quiet();
+    axi_write(ADDR_THRESHOLD, 32'd3);
+    read_sector_counts(counts);
+    engine = 0;
+    for (int e = 3; e >= 0; e--)
+      if (counts[e] != 0)
+        engine = e;
+    read_address = core ? 8'(8'h10 + 16 * engine) : ADDR_THRESHOLD;
+    expected = core ? 32'd0 : 32'(THRESHOLD_RESET);
+    data = 32'(1 + random_below(15));
+    if (data == 32'(THRESHOLD_RESET) || data == 32'd3)
+      data = 32'd12;
+
+    // Pins anywhere inside a cycle, overlapping when both domains are reset
+    wait_cycles(10);
+    fork
+      if (core) begin
+        assert_core_reset(1'b1);
+        wait_cycles(4 + random_below(6));
+        release_core_reset(1'b1);
+      end
+      if (axi) begin
+        wait_cycles(random_below(4));
+        assert_axi_reset(1'b1);
+        wait_cycles(4 + random_below(6));
+        release_axi_reset(1'b1);
+      end
+    join
+    axi_abort = 1'b0;
+    first_open = 0;
+    if (core)
+      first_open = core_first_open();
+    if (axi && axi_first_open() > first_open)
+      first_open = axi_first_open();
+    write_edge = (access >= 1) ? first_open + 4 : -1;
+    read_edge = (access != 1) ? first_open + 4 : -1;
+    axi_timed(write_edge, ADDR_THRESHOLD, data, read_edge, read_address, value);
+    if (access != 1 && value != expected)
+      fail($sformatf("register %02h read %08h in the first cycle after %s, expected %08h", read_address, value,
+                     core ? (axi ? "resets of both domains" : "a core reset") : "an AXI4-Lite reset", expected));
+    wait_core_ready();
+    wait_axi_ready();
+    expect_register(ADDR_THRESHOLD, (access >= 1) ? data : (axi ? 32'(THRESHOLD_RESET) : 32'd3),
+                    "REFRESH_THRESHOLD after an access in the first cycle after a reset");
+    if (core)
+      check_cleared("after a core reset with an access in the first cycle after it");
   endtask
 
   task automatic reset_axi_domain(input int cycles);
@@ -1498,7 +1793,7 @@ module bchd_tb;
     s_axi_rready = 1'b1;
     axi_release();
     axi_abort = 1'b0;
-    axi_timed(-1, 8'h00, 32'd0, axi_reset_last + 2, ADDR_THRESHOLD, value);
+    axi_timed(-1, 8'h00, 32'd0, axi_first_open() + 4, ADDR_THRESHOLD, value);
     if (value != 32'(THRESHOLD_RESET))
       fail($sformatf("REFRESH_THRESHOLD is %08h after an AXI4-Lite reset", value));
     expect_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after an AXI4-Lite reset");
@@ -1511,7 +1806,7 @@ module bchd_tb;
     release_axi_reset();
     wait_edge(axi_reset_last - 2);
     axi_abort = 1'b0;
-    axi_timed(axi_reset_last + 2, ADDR_THRESHOLD, 32'd3, -1, 8'h00, value);
+    axi_timed(axi_first_open() + 4, ADDR_THRESHOLD, 32'd3, -1, 8'h00, value);
     expect_register(ADDR_THRESHOLD, 32'd3, "REFRESH_THRESHOLD written in the first cycle after an AXI4-Lite reset");
     axi_write(ADDR_IRQ_ENABLE, 32'd7);
 
@@ -1520,6 +1815,14 @@ module bchd_tb;
     reset_axi_domain(30);
     axi_write(ADDR_IRQ_ENABLE, 32'd7);
     check_registers("traffic, counters and IRQ_STATUS after AXI4-Lite resets");
+
+    // An access in the first cycle after an AXI4-Lite reset, and after resets of both domains
+    for (int access = 0; access < 3; access++) begin
+      first_access_case(1'b0, 1'b1, access);
+      first_access_case(1'b1, 1'b1, access);
+    end
+    axi_write(ADDR_IRQ_ENABLE, 32'd7);
+    axi_write(ADDR_THRESHOLD, 32'd3);
 
     // A reset after an odd number of clears must not clear a pending bit
     odd_clear_case(1);
@@ -2127,8 +2430,8 @@ module bchd_tb;
       wait_quiet();
       end_edge = clk_edge + 200;
       queue_sector(next_record(CLASS_CLEAN), -1, end_edge);
-      // Registers are reset just after the second edge after the pin falls
-      wait_edge(end_edge + longint'(offset) - 3);
+      // Registers are reset just after the fifth edge after the pin falls
+      wait_edge(end_edge + longint'(offset) - 6);
       assert_core_reset(1'b1);
       wait_cycles(2 + random_below(3));
       release_core_reset(1'b1);
@@ -2276,6 +2579,119 @@ module bchd_tb;
     end
   endtask
 
+  // Refresh flag of a lone sector whose frame ends offset cycles before REFRESH_THRESHOLD changes from 0 to 1. It is
+  // 0 when the sector's status was written before the change.
+  task automatic threshold_probe(input int record, input int offset, output bit new_applied);
+    logic [31:0] value;
+    longint change_edge;
+    longint end_edge;
+    int seq;
+    wait_quiet();
+    axi_write(ADDR_THRESHOLD, 32'd0);
+    change_edge = next_axi_edge_after(clk_edge + 200 + longint'(offset));
+    end_edge = change_edge - longint'(offset);
+    seq = started;
+    queue_sector(record, -1, end_edge);
+    axi_timed(change_edge, ADDR_THRESHOLD, 32'd1, -1, 8'h00, value);
+    wait_quiet();
+    if (last_frame_end_edge != end_edge || head <= seq)
+      fail("bench: a timed frame end missed its edge");
+    new_applied = delivered_refresh[seq];
+  endtask
+
+  // The least frame-end offset at which a threshold change comes after the lone sector's status write
+  task automatic find_threshold_flip(input int record, output int flip);
+    bit new_applied;
+    int low;
+    int high;
+    low = 1;
+    high = 1025;
+    threshold_probe(record, low, new_applied);
+    if (!new_applied)
+      fail("a threshold written one cycle after a frame end did not apply to its sector");
+    threshold_probe(record, high, new_applied);
+    if (new_applied)
+      fail($sformatf("a threshold written %0d cycles after a frame end applied to its sector", high));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      threshold_probe(record, middle, new_applied);
+      if (new_applied)
+        low = middle;
+      else
+        high = middle;
+    end
+    flip = high;
+  endtask
+
+  // Status records of two engines that reach the ring in the same cycle are written one after the other, in
+  // round-robin order from the engine after the one written last. A threshold change between the two writes shows
+  // the order, since the first record takes the old threshold and the second the new one. Each record's write is
+  // timed alone first. The full-path sector goes to the engine after the last pick and the solver sector to the
+  // next one, so the full-path record must go first in each of the four roles.
+  task automatic record_order_case();
+    int full_record;
+    int solver_record;
+    int full_flip;
+    int solver_flip;
+    full_record = next_record(CLASS_FULL);
+    solver_record = next_record(CLASS_SOLVER);
+    find_threshold_flip(full_record, full_flip);
+    find_threshold_flip(solver_record, solver_flip);
+    $display("status writes %0d (full path) and %0d (solver) cycles after the frame end, by threshold changes",
+             full_flip, solver_flip);
+    if (full_flip - solver_flip < CODEWORD_WORDS + 8)
+      fail("bench: a full-path and a solver record cannot be made to meet at the ring");
+    for (int role = 0; role < 4; role++) begin
+      logic [31:0] value;
+      logic [31:0] counts_before [4];
+      logic [31:0] counts_after [4];
+      longint change_edge;
+      longint full_end;
+      longint solver_end;
+      int engine;
+      int full_seq;
+      int full_engine;
+      int solver_engine;
+      bit full_new;
+      bit solver_new;
+      do
+        lone_sector(next_record(CLASS_CLEAN), engine);
+      while (engine != role);
+      read_sector_counts(counts_before);
+      axi_write(ADDR_THRESHOLD, 32'd0);
+      change_edge = next_axi_edge_after(clk_edge + 200 + longint'(full_flip));
+      full_end = change_edge - longint'(full_flip);
+      solver_end = change_edge - longint'(solver_flip);
+      full_seq = started;
+      queue_sector(full_record, -1, full_end);
+      queue_sector(solver_record, -1, solver_end);
+      axi_timed(change_edge, ADDR_THRESHOLD, 32'd1, -1, 8'h00, value);
+      wait_quiet();
+      if (last_frame_end_edge != solver_end || head <= full_seq + 1)
+        fail("bench: a timed frame end of the record order case missed its edge");
+      read_sector_counts(counts_after);
+      full_engine = (role + 1) % 4;
+      solver_engine = (role + 2) % 4;
+      for (int e = 0; e < 4; e++)
+        if (counts_after[e] - counts_before[e] != 32'((e == full_engine || e == solver_engine) ? 1 : 0))
+          fail($sformatf("after a pick of engine %0d, a full-path and a solver sector went to engines %0d %0d %0d %0d (%s)",
+                         role, counts_after[0] - counts_before[0], counts_after[1] - counts_before[1],
+                         counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+                         "sectors per engine"));
+      full_new = delivered_refresh[full_seq];
+      solver_new = delivered_refresh[full_seq + 1];
+      if (full_new == solver_new)
+        fail($sformatf("bench: the status records of engines %0d and %0d did not meet at the ring", full_engine,
+                       solver_engine));
+      if (full_new)
+        fail($sformatf("status records of engines %0d and %0d met at the ring after engine %0d's, and engine %0d's was written first",
+                       full_engine, solver_engine, role, solver_engine));
+    end
+    axi_write(ADDR_THRESHOLD, 32'(THRESHOLD_RESET));
+    axi_write(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
   // Runs added for the ordering model's bench cases
   task automatic test_ordering();
     int engine;
@@ -2310,6 +2726,9 @@ module bchd_tb;
 
     // Threshold written around a status record
     threshold_sweep(1'b0, THRESHOLD_WINDOW_FIRST, THRESHOLD_WINDOW_LAST);
+
+    // Order of two status records that meet at the ring
+    record_order_case();
     check_registers("after the ordering cases");
   endtask
 
@@ -2328,17 +2747,45 @@ module bchd_tb;
                        LONG_SECTORS));
   endtask
 
+  // More than 2^18 corrected bits on every engine, to reach bit 18 of the CORRECTED counters. Every sector is a
+  // full-path one with 12 errors, so the run takes about 11.7 million cycles and is kept out of the sign-off runs.
+  task automatic test_corrected();
+    int records [$];
+    watchdog_limit = 12500000;
+    foreach (class_records[CLASS_FULL][i])
+      if (record_count_field(class_records[CLASS_FULL][i]) == 4'd12)
+        records.push_back(class_records[CLASS_FULL][i]);
+    if (records.size() == 0)
+      fail("bench: the vectors hold no full-path record with 12 errors");
+    for (int i = 0; i < CORRECTED_SECTORS; i++)
+      queue_sector(records[i % records.size()]);
+    wait_quiet();
+    check_registers("after the corrected-bit run");
+    for (int e = 0; e < 4; e++) begin
+      if (counter_corrected[e] != 32'd12 * counter_sectors[e])
+        fail($sformatf("engine %0d corrected %0d bits in %0d sectors of 12 errors", e, counter_corrected[e],
+                       counter_sectors[e]));
+      if (counter_corrected[e] < 32'h0004_0000)
+        fail($sformatf("bench: engine %0d corrected only %0d bits, 2^18 are needed", e, counter_corrected[e]));
+    end
+  endtask
+
   // Main sequence
   initial begin : main
     int seed;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    core_reset_first = 3;
+    core_fall_edge = 0;
+    core_rise_edge = NEVER;
+    core_close_first = 0;
+    core_close_last = NEVER;
+    core_reset_first = 6;
     core_reset_last = NEVER;
+    axi_close_first = 0;
+    axi_close_last = NEVER;
     axi_reset_first = 5;
     axi_reset_last = NEVER;
-    axi_reset_fall = 0;
-    judge_core_from = 3;
+    judge_core_from = 6;
     judge_axi_from = 5;
     random_state = 32'h2545_F491;
     watchdog_limit = 400000;
@@ -2376,8 +2823,11 @@ module bchd_tb;
     read_outstanding = 0;
     write_due = -1;
     read_due = -1;
-    write_accept_edge = 0;
-    read_accept_edge = 0;
+    previous_awvalid = 1'b0;
+    previous_wvalid = 1'b0;
+    previous_awready = 1'b0;
+    previous_arvalid = 1'b0;
+    previous_arready = 1'b0;
     previous_bvalid = 1'b0;
     previous_bready = 1'b0;
     previous_rvalid = 1'b0;
@@ -2446,6 +2896,7 @@ module bchd_tb;
       "random": test_random();
       "ordering": test_ordering();
       "long": test_long();
+      "corrected": test_corrected();
       default: fail($sformatf("bench: unknown test '%s'", test_name));
     endcase
 

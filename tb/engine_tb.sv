@@ -272,6 +272,7 @@ module engine_tb;
   longint sequence_last_edge [SEQUENCES];
   longint sequence_out_edge [SEQUENCES];
   longint sequence_done_edge [SEQUENCES];
+  int sequence_latency [SEQUENCES];
   bit sequence_idle_start [SEQUENCES];
   int sequences;
 
@@ -436,6 +437,7 @@ module engine_tb;
       sequence_out_edge[slot_sequence[slot]] = edges;
       if (slot_received[slot] && sequence_idle_start[slot_sequence[slot]]) begin
         latency = int'(edges - slot_last_edge[slot]);
+        sequence_latency[slot_sequence[slot]] = latency;
         if (pool_path[record] == PATH_CLEAN) begin
           clean_latency_samples++;
           if (latency > worst_clean_latency)
@@ -708,6 +710,7 @@ module engine_tb;
     slot_sequence[slot] = sequences;
     sequence_record[sequences] = record;
     sequence_idle_start[sequences] = (slots_in_use == 1);
+    sequence_latency[sequences] = -1;
     sequences++;
     if (sequences >= SEQUENCES)
       abandon("sequence table too small");
@@ -790,6 +793,7 @@ module engine_tb;
   // Tests
   task automatic test_latency();
     int gaps;
+    int solver_sequences [$];
     for (int i = 0; i < set_records[SET_CLEAN]; i++) begin
       wait_idle();
       cycles($urandom_range(3));
@@ -802,7 +806,20 @@ module engine_tb;
     end
     for (int i = 0; i < set_records[SET_SOLVER]; i += 3) begin
       wait_idle();
+      solver_sequences.push_back(sequences);
       send(set_record(SET_SOLVER, i), 0);
+    end
+
+    // An idle engine takes the same time for the same sector every time
+    foreach (solver_sequences[k]) begin
+      int first;
+      wait_idle();
+      first = solver_sequences[k];
+      send(sequence_record[first], 0);
+      wait_idle();
+      if (sequence_latency[first] < 0 || sequence_latency[sequences - 1] != sequence_latency[first])
+        fail($sformatf("solver record %0d took %0d cycles on an idle engine, and %0d cycles the first time",
+                       sequence_record[first], sequence_latency[sequences - 1], sequence_latency[first]));
     end
     wait_idle();
     if (clean_latency_samples == 0)
