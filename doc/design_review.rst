@@ -3,11 +3,10 @@ BCHD design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it:
 area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. A second reading of the plan and the requirements added R11 to R15. R16 came from the first
-synthesis and changes the plan's BM. A later reading of the plan with it, by a reader outside the work, added R17 and
-R18. Each finding is kept
-with its failing case, the fix now in the plan and the specification, and the test or run that covers it. A finding
-stays open until its test or run has landed and passed.
+hazards of the design itself. A second reading of the plan and the requirements added R11 to R15. R16 came from the
+first synthesis and changes the plan's BM. A later reading of the plan with it, by a reader outside the work, added
+R17 and R18. Each finding is kept with its failing case, the fix now in the plan and the specification, and the test
+or run that covers it. A finding stays open until its test or run has landed and passed.
 
 Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.sv``, named by their plusargs.
 
@@ -27,10 +26,10 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The solver evaluates all 4,252 positions, the parity ones in 5 cycles after the data. A root count that
        differs from the degree makes the sector uncorrectable.
-     - Engine runs ``test=parity`` and ``test=vectors`` and top run ``test=errors``: errors in parity bits and in
-       the last word, and locators with roots beyond the shortened code and at the four points past position 0.
+     - Engine runs ``test=parity`` and ``test=vectors`` and top run ``test=errors``, with errors in parity bits and
+       in the last word, and locators with roots beyond the shortened code and at the four points past position 0.
    * - R2
-     - A Chien width below 8 misses the 133-cycle mixed rate: at P = 6 the eighth of a run of 32 full-path sectors
+     - A Chien width below 8 misses the 133-cycle mixed rate. At P = 6 the eighth of a run of 32 full-path sectors
        leaves after the 2,128 cycles that 16 reorder slots allow. A lowest-index tie-break queues two full-path
        sectors on engine 0 while others idle.
      - serious
@@ -45,7 +44,7 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The AXI4-Lite ready outputs are low while either domain is in reset, the core reset counting until its last
        stage has released.
-     - Top run ``test=core_reset``: accesses during the reset and in the first cycle after it.
+     - Top run ``test=core_reset``, with accesses during the reset and in the first cycle after it.
    * - R4
      - A core reset after word 49 of a codeword misaligns every later frame, or leaves an engine waiting for word
        132 for ever.
@@ -56,7 +55,7 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - A clear strobe two core cycles long erases a status bit set in its first cycle, and ``irq`` never rises.
      - serious
      - The clear reaches the core as a pulse of exactly one core cycle, and set wins over clear.
-     - Top run ``test=registers``: a status bit set in each of the two core cycles of a clear, with ``irq``
+     - Top run ``test=registers``, with a status bit set in each of the two core cycles of a clear and ``irq``
        checked.
    * - R6
      - In the all-full-path run a second codeword finishes its syndromes while the first result still waits for
@@ -78,9 +77,9 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - ``clk`` and ``rst_n`` sit at the west end of the egress gap.
      - The floorplan check (pin sides and positions).
    * - R9
-     - The cell limits allow 52,500 and 36,000 cells, and an engine far over 52% utilization would still pass.
+     - The cell limits allow 35,000 and 24,000 cells, and an engine far over 52% utilization would still pass.
      - minor
-     - No change: the limits are twice each estimate on purpose. Utilization is held by the project's floorplan
+     - None. The limits are twice each estimate on purpose, and utilization is held by the project's floorplan
        check.
      - The floorplan check (engine utilization 52%), and the die-area goals in the limits of both levels.
    * - R10
@@ -114,7 +113,7 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The clear pulse is blocked while that domain is in reset, and the history register keeps following the
        toggle.
-     - Top run ``test=axi_reset``: a reset after an odd number of clears with a bit pending.
+     - Top run ``test=axi_reset``, with a reset after an odd number of clears and a bit pending.
    * - R14
      - After a core reset in mid-sector the buffer manager cannot tell where the next sector starts, since the
        unfinished sector has no ``out_last``.
@@ -122,8 +121,8 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - ``out_first`` marks word 0, and the buffer manager discards an unfinished sector when it sees it.
      - Top run ``test=core_reset``, with a monitor that is not reset.
    * - R15
-     - Hold between ``clk`` and ``axi_clk`` has no allowance for their misalignment at the pins: 200 ps of skew
-       makes a path that just meets hold fail by 150 ps.
+     - Hold between ``clk`` and ``axi_clk`` has no allowance for their misalignment at the pins. With 200 ps of
+       skew, a path that just meets hold fails by 150 ps.
      - serious
      - The chip delivers the clocks within 0.25 ns, which is added to the uncertainty between the clocks in both
        directions and stated in the integration notes.
@@ -154,4 +153,4 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - minor
      - The figures in the plan's Chien width and rates section are recomputed. P = 6 now misses by more, so the
        choice of P = 8 stands with a wider margin.
-     - The plan; no run is needed.
+     - The plan. No run is needed.

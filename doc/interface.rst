@@ -3,9 +3,9 @@ BCHD interface specification
 
 BCHD decodes the read path of a four-channel NAND controller. Each codeword arrives on the ingress as 133 words of
 32 bits with a 12-bit sector tag, is decoded by one of four engines, and leaves on the egress as 128 corrected data
-words, in arrival order, with its tag, error count and flags. This document gives what is seen at the ports of the
-block (``bchd``) and of the partition (``bchd_engine``), so that either can be verified from it alone. The plan
-(``doc/plan.rst``) explains how the design meets it.
+words, in arrival order, with its tag, error count and flags. The behaviour at the ports of the block (``bchd``) and
+of the partition (``bchd_engine``) is given here in enough detail that either can be verified from it alone. The BCHD
+design plan explains how the design meets it.
 
 Code
 ----
@@ -23,8 +23,8 @@ Encoding                 systematic, c(x) = x^156 d(x) + (x^156 d(x) mod g(x))
 Shortened-code offset    3,939: positions 4,252 to 8,190 of the length-8,191 code are absent (zero)
 Stream order             stream bit k (0 to 4,251) is the coefficient of x^(4251-k)
 Word order               word w, bit b (31 is the most significant) carries stream bit 32w + 31 - b
-Data words               words 0 to 127; sector byte j is in word j/4, bits 31-8(j mod 4) down to 24-8(j mod 4)
-Parity words             words 128 to 132; word 132 holds x^27 to x^0 in bits 31:4
+Data words               words 0 to 127, with sector byte j in word j/4, bits 31-8(j mod 4) down to 24-8(j mod 4)
+Parity words             words 128 to 132, with x^27 to x^0 in bits 31:4 of word 132
 Pad                      bits 3:0 of word 132 are sent as zero and ignored by the decoder
 =======================  ===========================================================================
 
@@ -39,8 +39,8 @@ uncorrectable, which includes a locator whose roots lie beyond the shortened cod
 and are corrected in the decoder's view, although parity bits are not delivered.
 
 An uncorrectable sector is delivered with ``out_uncorrectable`` set and an error count of 15. Its data words are
-unspecified: the full path corrects words as it reads them out and learns that the sector is uncorrectable only after
-the last position, so some bits may already have been flipped. A consumer must not use them.
+unspecified, because the full path corrects words as it reads them out and learns that the sector is uncorrectable
+only after the last position, by which time some bits may already have been flipped. A consumer must not use them.
 
 Paths
 ~~~~~
@@ -84,15 +84,15 @@ Port               Dir    Description
 ``in_valid``       in     a word is offered
 ``in_ready``       out    the word is accepted when ``in_valid`` and ``in_ready`` are both high at an edge
 ``in_data[31:0]``  in     codeword word
-``in_tag[11:0]``   in     sector tag, sampled with the first word of a frame; held constant over the frame
+``in_tag[11:0]``   in     sector tag, sampled with the first word of a frame and held constant over the frame
 ``in_last``        in     last word of the frame
 =================  =====  ==================================================================================
 
 A frame is the sequence of accepted words up to and including one with ``in_last`` set. The first word accepted
 after a reset or after a word with ``in_last`` starts a frame. A frame of exactly 133 words is a codeword. A frame of
-any other length still yields exactly one sector, reported uncorrectable: a short frame is padded with zero words to
-133, and a long frame is cut after word 132 and its remaining words are accepted and dropped up to ``in_last``. While
-a short frame is padded, ``in_ready`` is low for one cycle per pad word.
+any other length still yields exactly one sector, which is reported uncorrectable. A short frame is padded with zero
+words to 133, and a long frame is cut after word 132, with its remaining words accepted and dropped up to
+``in_last``. While a short frame is padded, ``in_ready`` is low for one cycle per pad word.
 
 ``in_ready`` is low while the core domain is in reset, and at the first word of a frame while no engine offers a free
 slot or 16 sectors are in flight. Otherwise words are accepted at one per cycle, with no pause between frames, since
@@ -126,19 +126,41 @@ at least the threshold. The threshold is read when the sector's status is writte
 below). This one value decides both ``out_refresh`` and ``IRQ_STATUS`` bit 1, and a change of
 ``REFRESH_THRESHOLD``, or a reset of the ``axi_clk`` domain, applies to sectors whose status is written after it.
 
-A buffer manager must discard any unfinished sector when it sees ``out_first``. This is the only sign of a core reset
-in mid-sector at the egress: the unfinished sector's remaining words never come, and the next sector starts with
-``out_first``.
+A buffer manager must discard any unfinished sector when it sees ``out_first``, which is the only sign at the egress
+of a core reset in mid-sector. The remaining words of the unfinished sector never come, and the next sector starts
+with ``out_first``.
 
 AXI4-Lite
 ~~~~~~~~~
 
-The slave has the usual AXI4-Lite ports, each prefixed ``s_axi_``: ``awvalid``, ``awready``, ``awaddr[7:0]``,
-``awprot[2:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
-``arvalid``, ``arready``, ``araddr[7:0]``, ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``,
-``rresp[1:0]``. ``awprot`` and ``arprot`` are ignored. The interrupt output ``irq`` is high while any enabled status
-bit is set. Every output comes straight from an ``axi_clk`` register, except ``bresp`` and ``rresp``, which are tied
-to OKAY.
+The slave has the usual AXI4-Lite ports, each prefixed ``s_axi_``, and the interrupt output ``irq``.
+
+=========================  =====  ==========================================================================
+Port                       Dir    Description
+=========================  =====  ==========================================================================
+``s_axi_awvalid``          in     write address valid
+``s_axi_awready``          out    write address ready
+``s_axi_awaddr[7:0]``      in     write address
+``s_axi_awprot[2:0]``      in     ignored
+``s_axi_wvalid``           in     write data valid
+``s_axi_wready``           out    write data ready
+``s_axi_wdata[31:0]``      in     write data
+``s_axi_wstrb[3:0]``       in     write byte strobes
+``s_axi_bvalid``           out    write response valid
+``s_axi_bready``           in     write response ready
+``s_axi_bresp[1:0]``       out    write response
+``s_axi_arvalid``          in     read address valid
+``s_axi_arready``          out    read address ready
+``s_axi_araddr[7:0]``      in     read address
+``s_axi_arprot[2:0]``      in     ignored
+``s_axi_rvalid``           out    read data valid
+``s_axi_rready``           in     read data ready
+``s_axi_rdata[31:0]``      out    read data
+``s_axi_rresp[1:0]``       out    read response
+``irq``                    out    high while any enabled status bit is set
+=========================  =====  ==========================================================================
+
+Every output comes straight from an ``axi_clk`` register, except ``bresp`` and ``rresp``, which are tied to OKAY.
 
 The ready outputs are registered, so a transfer is accepted one cycle after the slave first sees it. A write needs
 ``awvalid`` and ``wvalid`` together, and the master may raise them in either order. At an ``axi_clk`` edge at which
@@ -146,8 +168,8 @@ the slave is open (see Resets below), sees ``awvalid`` and ``wvalid`` both high,
 response waiting, it raises ``awready`` and ``wready`` together for the next cycle. The write is accepted at the end
 of that cycle, and ``bvalid`` is high from there until the response is taken. A read works the same way with
 ``arvalid``, ``arready`` and ``rvalid``, and ``rdata`` holds the value the register had at the acceptance edge. A
-response is waiting at an edge when its valid is high and its ready is low there, so a response taken at an edge
-lets the next transfer of its channel be seen at the same edge. Each ready is therefore high for exactly one cycle
+response is waiting at an edge when its valid is high and its ready is low there. A response taken at an edge
+therefore lets the next transfer of its channel be seen at the same edge. Each ready is high for exactly one cycle
 per transfer, and at most one write and one read are accepted every two cycles. Writes and reads are independent of
 each other.
 
@@ -170,7 +192,7 @@ Registers
 Offset      Name                     Access  Reset       Contents
 ==========  =======================  ======  ==========  ================================================================
 0x00        ``ID``                   RO      0x42434844  identification, "BCHD" in ASCII
-0x04        ``REFRESH_THRESHOLD``    RW      8           [3:0] refresh threshold; 0 disables ``out_refresh``
+0x04        ``REFRESH_THRESHOLD``    RW      8           [3:0] refresh threshold, where 0 disables ``out_refresh``
 0x08        ``IRQ_ENABLE``           RW      0           [2:0] enables of the status bits below
 0x0C        ``IRQ_STATUS``           W1C     0           [0] uncorrectable sector, [1] refresh sector, [2] malformed frame
 0x10+16e    ``SECTORS_e``            RO      0           sectors decoded by engine e (e = 0 to 3), 32 bits, wrapping
@@ -183,10 +205,9 @@ that domain. ``IRQ_STATUS`` and the counters belong to the core domain and are c
 
 The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is
 written into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record,
-``CORRECTED_e`` adds the error count of a
-correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an uncorrectable record and
-bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the ingress ends a frame whose length is not
-133 words. A malformed frame sets bit 0 as well, when its record arrives.
+``CORRECTED_e`` adds the error count of a correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0
+is set by an uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the
+ingress ends a frame whose length is not 133 words. A malformed frame sets bit 0 as well, when its record arrives.
 
 Writing 1 to a bit of ``IRQ_STATUS`` clears it. The clear reaches the core domain as a pulse of exactly one core
 cycle. When a bit is set and cleared in the same core cycle, the set wins. A clear has no effect while the
@@ -204,10 +225,10 @@ Set and clear of an ``IRQ_STATUS`` bit    The set wins, the bit stays 1.
 in one core cycle
 Counter update and read in one cycle      The read returns the value from before the update.
 Ring write port: tag at dispatch and up   The tag write goes first. Status writes are served round-robin over
-to four status records in one cycle       the engines; a waiting engine holds ``stat_valid``.
-Reorder bank write port: words of up to   Round-robin over the engines; a waiting engine holds ``dec_valid``.
-four engines for one bank                 The order of writes is free, every word is written once.
-Engine buffer read port: Chien stream     The Chien-paced stream of the full path is served first; the bypass
+to four status records in one cycle       the engines, and a waiting engine holds ``stat_valid``.
+Reorder bank write port: words of up to   Round-robin over the engines, and a waiting engine holds ``dec_valid``.
+four engines for one bank                 The writes may come in any order, and every word is written once.
+Engine buffer read port: Chien stream     The Chien-paced stream of the full path is served first, and the bypass
 and bypass or solver stream               and solver stream takes the remaining cycles.
 Egress reads of a slot and its refill     A slot is reused only after its last word has left the egress.
 ========================================  ======================================================================
@@ -248,8 +269,9 @@ The AXI4-Lite slave is open at an ``axi_clk`` edge unless a domain closes it the
 every ``axi_clk`` edge from ``clk`` edge 3 after ``rst_n`` falls to ``clk`` edge 6 after ``rst_n`` rises, both
 included, for any reset that the synchronizer sees, however short. The ``axi_clk`` domain closes it at every
 ``axi_clk`` edge from edge 2 after ``axi_rst_n`` falls to edge 2 after the pin rises, both included. When both resets
-overlap, the slave is closed at every edge that either domain closes. Since a ready output rises only at an open edge and a transfer is accepted one
-cycle later (see AXI4-Lite above), the following holds for both phases of ``clk`` against ``axi_clk``:
+overlap, the slave is closed at every edge that either domain closes. Since a ready output rises only at an open
+edge and a transfer is accepted one cycle later (see AXI4-Lite above), the following holds for both phases of ``clk``
+against ``axi_clk``:
 
 =================  ===============================================  ==============================================
 Reset pin          Last possible acceptance                         First acceptance of a transfer already offered
@@ -270,12 +292,13 @@ A reset of the core domain alone discards every sector in flight, clears the cou
 number and the framing, and leaves the AXI4-Lite registers as they were. ``in_ready`` and ``out_valid`` are low
 while the core domain is in reset. The first word accepted afterwards starts a frame. If the neighbour was in
 mid-frame, the rest of that frame becomes a new frame with the same tag and yields one uncorrectable sector,
-unless the interrupted frame was longer than 133 words and its rest happens to be exactly 133 words long. ``in_ready`` can rise in
-the first cycle after the core domain leaves reset, and a word offered then is accepted as word 0.
+unless the interrupted frame was longer than 133 words and its rest happens to be exactly 133 words long.
+``in_ready`` can rise in the first cycle after the core domain leaves reset, and a word offered then is accepted as
+word 0.
 
 A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
-any transfer in progress on the AXI4-Lite ports (see AXI4-Lite above), and leaves traffic, counters and ``IRQ_STATUS`` untouched. ``irq``
-is low during it, since ``IRQ_ENABLE`` is zero.
+any transfer in progress on the AXI4-Lite ports (see AXI4-Lite above), and leaves traffic, counters and
+``IRQ_STATUS`` untouched. ``irq`` is low during it, since ``IRQ_ENABLE`` is zero.
 
 Partition ports
 ---------------
@@ -295,7 +318,7 @@ Port                       Dir    Description
 ``cw_valid``               in     a codeword word is sent
 ``cw_data[31:0]``          in     codeword word
 ``cw_last``                in     word 132
-``cw_malformed``           in     with ``cw_last``: the frame was not 133 words
+``cw_malformed``           in     high with ``cw_last`` when the frame was not 133 words
 ``cw_slot[3:0]``           in     reorder slot of the codeword, constant over its 133 words
 ``cw_free``                out    the engine accepts a whole codeword
 ``cw_slots_free[2:0]``     out    free codeword buffer slots, 0 to 7
@@ -314,13 +337,15 @@ Port                       Dir    Description
 
 The distributor starts each codeword on one of the engines that offer ``cw_free``: the one with the fewest
 ``cw_full_queued``, then the most ``cw_slots_free``, and among equals the first in a rotation that starts after the
-engine picked last. The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
-engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high; gaps between words
+engine picked last.
+
+The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
+engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high. Gaps between words
 are allowed, and no other codeword is sent to the engine in between. ``cw_free`` is a register output. It is high
 only while the engine has a free buffer slot, its syndrome stage is empty, its pipeline included, and no codeword is
 being received. It is low from the first rising edge of ``clk`` that samples ``rst_n`` low until ``rst_n`` is
-sampled high. It falls at the latest in the second cycle after the engine samples word 0, so the top needs no other
-interlock, since codewords are 133 words long. After a core reset the top may start a codeword on an engine that has
+sampled high. It falls at the latest in the second cycle after the engine samples word 0. Because codewords are 133
+words long, the top needs no other interlock. After a core reset the top may start a codeword on an engine that has
 had none since the reset without sampling ``cw_free``. Its first word then reaches the engine no earlier than the
 fourth rising edge after ``rst_n`` rises, and ``cw_free`` must be high by then.
 
@@ -333,17 +358,17 @@ at most 3 cycles after its word 0 until at most 4 cycles after its last ``dec_``
 on the full path from at most 40 cycles after its last word, or after BM releases the full-path sector ahead of it if
 that is later, until its Chien search ends. An empty engine shows 7 free slots.
 
-Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. ``dec_valid`` and ``stat_valid`` never wait for their ready, so a consumer may raise a ready only while it sees
-the valid. Words of different sectors may
-interleave, and the record may come before, among or after the sector's words. The paths run at once: a clean or
-solver sector whose last word arrives while a full-path sector is in the Chien search, with the engine's output
-otherwise free, leaves before that full-path sector's last word. While ``dec_valid`` or ``stat_valid``
-is high and the matching ready is low, the interface holds its outputs. A malformed codeword is always reported
+Each sector yields 128 ``dec_`` words, in index order, and one ``stat_`` record. ``dec_valid`` and ``stat_valid``
+never wait for their ready, so a consumer may raise a ready only while it sees the valid. While ``dec_valid`` or
+``stat_valid`` is high and the matching ready is low, the interface holds its outputs. Words of different sectors may
+interleave, and the record may come before, among or after the sector's words. The paths run at once. For example, a
+clean or solver sector whose last word arrives while a full-path sector is in the Chien search, with the engine's
+output otherwise free, leaves before that full-path sector's last word. A malformed codeword is always reported
 uncorrectable with an error count of 15.
 
 No ``dec_`` or ``stat_`` transfer takes place while the core domain is in reset, since the engines' ``rst_n`` is low
-over the whole of it. A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are low from the first
-rising edge that samples ``rst_n`` low until ``rst_n`` is sampled high.
+over the whole of it. A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are
+low from the first rising edge that samples ``rst_n`` low until ``rst_n`` is sampled high.
 
 Latency and rate
 ----------------

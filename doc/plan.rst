@@ -10,8 +10,8 @@ inversionless Berlekamp-Massey (BM) and a Chien search that corrects the words a
 write corrected words into a reorder buffer at the top, and sectors leave in arrival order on a 32-bit egress. An
 AXI4-Lite slave holds the refresh threshold, per-engine counts and the interrupt.
 
-What is seen at the ports is specified in ``doc/interface.rst``. This document explains how the design meets it and
-derives the main sizes and margins. The code and its decoding steps follow the reference thesis on BCH codecs for
+The behaviour at the ports is given in the BCHD interface specification. Here we explain how the design meets it
+and derive the main sizes and margins. The code and its decoding steps follow the reference thesis on BCH codecs for
 NAND flash controllers (Research and ASIC Implementation of the BCH Codec in a NAND Flash Controller): section 2.1.1
 for the systematic encoder and section 2.1.2 for the syndromes, the Berlekamp iteration and the Chien search. The
 simplified binary form of the inversionless BM that the engine uses is the usual derivation and is checked against
@@ -48,8 +48,8 @@ Memories
 --------
 
 The memory release withdraws the 1024x32 two-port SRAM that the earlier architecture used once per engine and twice
-at the top. Every such buffer is rebanked onto a pair of 512x32 two-port macros with the same capacity and the same
-one-cycle read. Port A of every macro writes and port B reads. The BIST inputs are tied inactive, and A_DLY and B_DLY
+at the top. Each such buffer is rebanked onto a pair of 512x32 two-port macros with the same capacity and the same
+one-cycle read. Port A of each macro writes and port B reads. The BIST inputs are tied inactive, and A_DLY and B_DLY
 are tied to 1 as the datasheet requires. Each macro sits behind a wrapper (``sram_2p_512x32``, ``sram_2p_256x32``).
 
 ==================  ===================================  ======  ==============================================
@@ -65,7 +65,7 @@ Sector ring         RM_IHPSG13_2P_256x32_c2_bm_bist      1       tag, status and
 
 At the slow corner a 512x32 read takes 6.56 to 6.70 ns from clock to data out (the macro's Liberty), about 7.0 ns
 with the 5% late derate. With 0.26 ns of uncertainty and a flip-flop's setup this leaves about 1.3 ns of the 8.695 ns
-period for wire and logic. Every read port is therefore captured in a register next to the macro, with at most one
+period for wire and logic. Each read port is therefore captured in a register next to the macro, with at most one
 2:1 bank select ahead of it. The kit set-up script (``flow/kit/setup_platform.sh``) builds the run-time platform
 without the withdrawn macro, and a build that asks for it fails.
 
@@ -79,8 +79,8 @@ A sector holds its buffer slot from its first word until its last corrected word
 accepted. The engine keeps one syndrome result, one sector in BM, one locator waiting, one sector in the Chien
 search, one in the solver and a FIFO of clean slots. A codeword owns the syndrome stage from its first word until
 BM, the solver or the bypass takes its result, so ``cw_free`` is offered only with a free slot and an empty syndrome
-stage, pipeline included. All paths run at once, so a clean sector can leave while a full-path sector is still in the
-Chien search, and ``dec_`` words carry their slot and index so that sectors may interleave.
+stage, pipeline included. Because all paths run at once, a clean sector can leave while a full-path sector is still
+in the Chien search, and ``dec_`` words carry their slot and index so that sectors may interleave.
 
 Each bank's read port serves the Chien-paced stream first (one word every 32/P cycles) and the bypass and solver
 stream in the remaining cycles. The output port does the same.
@@ -90,15 +90,15 @@ Chien width and rates
 
 A full-path sector spends ceil(4,252/P) cycles in the Chien search, 532 at P = 8, and BM for the next sector
 overlaps it. BM therefore only has to finish within 532 cycles. The first synthesis ran it at two cycles an
-iteration on about 25 general multipliers, which held half of the engine's cells (run r01), so it was folded onto
-three shared multipliers that move one coefficient a cycle: 12 iterations of 14 cycles and a seeding pass, 184
-cycles a sector, with every operand and product in a register. The locator, its scaling and its length are the same
-as before.
+iteration on about 25 general multipliers, which held half of the engine's cells (run r01). We folded it onto three
+shared multipliers that move one coefficient a cycle, with all operands and products in registers. A sector now
+takes 12 iterations of 14 cycles and a seeding pass, 184 cycles in all. The locator, its scaling and its length are
+the same as before.
 
 The engine bench measures 534 cycles a full-path sector, two more than the Chien search itself (engine run
 ``test=saturate``). Four engines therefore finish one full-path sector per 534/4 = 133.5 cycles, half a cycle slower
 than the ingress word rate of 133 words a sector. With half the sectors on the full path the engines are loaded to
-about half of that, and the difference never shows. With every sector on the full path it shows only slowly. The half
+about half of that, and the difference never shows. With all sectors on the full path it shows only slowly. The half
 cycle a sector piles up in the engines' waiting stages and the reorder buffer, and an all-full-path stream is expected
 to stall the ingress for the first time at about its 1,770th sector. A shorter run reads 133.000 at the ingress,
 although its egress interval already shows 133.5, so the all-full-path rate is measured in a run that goes on well
@@ -144,9 +144,9 @@ engines that offer ``cw_free``, the one with the least full-path work queued, th
 with ties broken by a rotating priority. Breaking ties by the lowest index would queue two full-path sectors on
 engine 0 while engines 2 and 3 idle.
 
-A sector owns its reorder slot from dispatch until its last word leaves on ``out_``, so at most 16 sectors are in
-flight and no engine ever waits for reorder space. The egress needs 128 cycles of the 133 a sector allows, so it may
-lose at most 5 cycles per sector to sector changes. It prefetches the ring entry and the first word of the next
+A sector owns its reorder slot from dispatch until its last word leaves on ``out_``. At most 16 sectors are therefore
+in flight, and no engine ever waits for reorder space. The egress needs 128 cycles of the 133 a sector allows, so it
+may lose at most 5 cycles per sector to sector changes. It prefetches the ring entry and the first word of the next
 sector while the current one streams.
 
 Data words and status reach the top by separate paths. The slot is complete only when all 128 words are in the
@@ -180,7 +180,7 @@ against a history register. The pulse is blocked while the ``axi_clk`` domain is
 following the toggle, so a reset of that domain, which returns the toggle to zero, never clears a pending bit.
 
 Full scan and clock gating are used throughout. Clock gates (``sg13g2_slgcp_1``) sit behind the ``clock_gate``
-wrapper, and every unit gates the registers that hold their value most of the time. In ``shift`` mode ``scan_en``
+wrapper, and each unit gates the registers that hold their value most of the time. In ``shift`` mode ``scan_en``
 and ``test_mode`` are 1, both clocks run at 25 MHz, clock gates are open and the synchronized resets are held
 inactive. Chains never mix clock domains. Each engine has two chains and the top has one for each clock, ten in all.
 
@@ -201,10 +201,10 @@ the south region, where the syndrome, solver, BM and Chien units sit. The macros
 whole area, so every vertical net from the band must pass through the column or the channel. The XOR-heavy syndrome
 and Chien units are fenced into the south end. The banks' port logic (every cell of the buffer unit between a bank
 pin and the first register, with the tie cells of the banks' unused inputs) is fenced into the band, so that the
-registers that take the read data sit at the banks' pins. A bank's clock-to-output is 6.9 ns of the 8.7 ns period at
-the slow corner, which leaves no room for a long wire after it. The ``cw_``, ``dec_`` and ``stat_`` pins lie on the south edge under the
-column, which keeps the write and read paths of the banks next to their only way south. The scan pins are at the
-west end and ``clk`` and ``rst_n`` in the middle, under the root of the engine's tree.
+registers that take the read data sit at the banks' pins. A bank's clock-to-output is 6.9 ns of the 8.7 ns period
+at the slow corner, which leaves no room for a long wire after it. The ``cw_``, ``dec_`` and ``stat_`` pins lie on
+the south edge under the column, which keeps the write and read paths of the banks next to their only way south.
+The scan pins are at the west end and ``clk`` and ``rst_n`` in the middle, under the root of the engine's tree.
 
 The first estimate, before synthesis, was an engine of 301,300 um2 of macros and about 330,000 um2 of cells, a core
 of 1.21 mm2 at 52% utilization (about 1,000 um by 1,210 um), and a die of about 4,120 by 1,650 um with a 410 um band
@@ -267,28 +267,28 @@ with 20% margins, and it buffers every net whose estimated length passes 700 um.
 driver's load limit. A register output may drive 300 fF at the slow corner, which leaves 240 fF after the margin and
 about 210 fF for wire once some 30 fF of pins are taken off. The extracted wires of the routed engine in r08 carried
 0.181 fF/um at the median and 0.223 fF/um at the 90th percentile, over the 611 nets longer than 300 um, and the nets
-longer than 500 um were routed 1.27 times their bounding box at the median, mostly round bank 1. So a net may be
-about 210 / (0.223 x 1.27) = 741 um long by the estimate, which we round down to 700 um. In r08 two such nets from
+longer than 500 um were routed 1.27 times their bounding box at the median, mostly round bank 1. A net may therefore
+be about 210 / (0.223 x 1.27) = 741 um long by the estimate, which we round down to 700 um. In r08 two such nets from
 the band to the Chien unit reached 316 fF and 306 fF, and with the limit they were split (r09).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e56f65e``, the last change to ``rtl/`` (BM folded onto three shared multipliers, R16).
+The RTL was frozen at commit ``e56f65e``, after BM was folded onto three shared multipliers (R16).
 Both levels were taken to GDS on it. From here an RTL change needs a reason from a report, a review or a failing test,
 and the change and its reason go into the run record that found it.
 
 Changes after the freeze:
 
-- The engine's assertions wait for a first reset (``reset_seen`` in each engine unit with assertions). Reason: the
-  top's gate-level simulation in the first full sign-off run (r06) failed from random and all-ones starts, since an
-  engine assertion fired in the cycles before the engine's reset arrived through the top's reset pipeline. The
-  register has no reader, and synthesis drops it; the engine's netlist still moved from 15,228 to 15,812 cells
-  (logic area 257,326 to 260,893 um2), which changes its outline (r07).
-- The AXI4-Lite outputs all come from ``axi_clk`` registers. Reason: at sign-off of the routed top (r08) the three
-  ready outputs missed their output budget by 0.087 ns. They were combinational from the core's reset state, and
-  ``u_reset/core_settled`` is a ``clk`` register that launches in the middle of an ``axi_clk`` cycle, so against the
-  7.0 ns output delay the path had only about 1.2 ns. Each ready is now a registered pulse of one cycle, raised after
-  the slave has seen the valids, so a transfer is accepted one ``axi_clk`` cycle after it is first offered. The ready
-  registers see the core's synchronizer output directly, and the core reset passes three more ``clk`` stages before
-  any core register, which delays the core reset by three cycles in both directions. ``core_settled`` is gone.
+- The engine's assertions wait for a first reset (``reset_seen`` in each engine unit with assertions). The reason
+  is that the top's gate-level simulation in the first full sign-off run (r06) failed from random and all-ones
+  starts, because an engine assertion fired in the cycles before the engine's reset arrived through the top's reset
+  pipeline. The register has no reader, and synthesis drops it. Even so, the engine's netlist moved from 15,228 to
+  15,812 cells (logic area 257,326 to 260,893 um2), which changes its outline (r07).
+- The AXI4-Lite outputs all come from ``axi_clk`` registers. The reason is that at sign-off of the routed top (r08)
+  the three ready outputs missed their output budget by 0.087 ns. They were combinational from the core's reset state,
+  and ``u_reset/core_settled`` is a ``clk`` register that launches in the middle of an ``axi_clk`` cycle, so against
+  the 7.0 ns output delay the path had only about 1.2 ns. Each ready is now a registered pulse of one cycle, raised
+  after the slave has seen the valids, so a transfer is accepted one ``axi_clk`` cycle after it is first offered. The
+  ready registers see the core's synchronizer output directly, and the core reset passes three more ``clk`` stages
+  before any core register, which delays the core reset by three cycles in both directions. ``core_settled`` is gone.

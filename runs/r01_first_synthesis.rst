@@ -14,7 +14,7 @@ bchd (own)     7,811        159,704         2,273      68           12,000
 
 The engine is 47% over its estimate at ``CHIEN_BITS`` = 8. The first synthesis of the engine gave 26,373 cells, and
 the solver (3,758 to 2,671 cells) and the syndrome unit's XOR form (3,074 to 2,682) were reworked before the count
-above. Per unit, from the engine's own report:
+above. Per unit, from the engine's report:
 
 =================  ======  =====
 Unit               Cells   Flops
@@ -30,8 +30,9 @@ engine_input       184     60
 
 BM holds half of the engine. At two cycles an iteration it needs about 25 general 13x13 multipliers of about 450
 cells each, and finishes a sector in about 24 cycles, against the 532 cycles of the Chien search that it only has to
-overlap. The Chien width stays at 8, since the mixed rate rules out anything lower (design review R2), so the saving
-is sought in BM: it is folded onto a few shared multipliers (run r03). Function is not cut and nothing is padded.
+overlap. The Chien width stays at 8, since the mixed rate rules out anything lower (design review R2). We therefore
+look for the saving in BM, which is folded onto a few shared multipliers (run r03). Function is not cut and nothing is
+padded.
 
 Outline
 -------
@@ -50,4 +51,5 @@ band under a 2.5:1 outline, and its pitch at the top is a whole number of TopMet
 the top's straps run over the engines' straps. The plan's first estimate (about 1,000 by 1,210 um, die about 4,120 by
 1,650 um) is replaced by these figures until the folded BM changes the cell area.
 
-Not checked here: timing (see r02), the top's cell count with the engines (the limits count each level's own cells).
+Timing was not checked here (see r02). Neither was the top's cell count with the engines, since the limits count the
+cells of each level alone.

@@ -21,9 +21,9 @@ die then stayed 4,270 um wide and the band under the engines grew to 639 um, wit
 column of 275 um fits the 13-strap pitch and is as good for routing, so the engine is now 985 um wide and the top
 3,990 um.
 
-The derivation also ignored the scan swap, which adds 33,080 um2 to the engine (every plain flop becomes its scan
-twin), so the placed engine came out at 56% instead of 52%. The floorplan stage now sizes the outline for the
-netlist as placed:
+The derivation also ignored the scan swap, which adds 33,080 um2 to the engine because every plain flop becomes its
+scan twin. The placed engine therefore came out at 56% instead of 52%. The floorplan stage now sizes the outline for
+the netlist as placed:
 
 .. code-block:: text
 
@@ -39,11 +39,11 @@ and repair.
 AXI4-Lite ready path
 --------------------
 
-The top's worst path stays from the core reset to the AXI4-Lite ready outputs (r02). With the synchronizer placed
-freely it read -0.24 ns; fencing ``u_reset`` into a 40 um strip at the west end of the logic channel, beside the
-AXI4-Lite pins, gives -0.15 ns. The rest is logic depth: six gates from ``core_settled`` to ``s_axi_awready``, since
-synthesis has no budget for the path. The target of this stage is met; the clock tree's repair is expected to take
-the rest.
+The top's worst path is still the one from the core reset to the AXI4-Lite ready outputs (r02). With the
+synchronizer placed freely it read -0.24 ns. Fencing ``u_reset`` into a 40 um strip at the west end of the logic
+channel, beside the AXI4-Lite pins, gives -0.15 ns. The rest is logic depth, six gates from ``core_settled`` to
+``s_axi_awready``, because synthesis has no budget for the path. The target of this stage is met, and the clock
+tree's repair is expected to take the rest.
 
 =============  ========  ========  ========  ===========  =====================  ============
 Level          WNS ns    TNS ns    Overflow  Utilization  Die um                 Placed cells

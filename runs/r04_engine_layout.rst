@@ -34,14 +34,14 @@ chains fixed, pins under column   62            not recorded     +0.60 ns
 the same with the west channel    0             1.54 m           -1.06 ns
 ================================  ============  ===============  =================
 
-Global routing of the engine now takes 7 s. The rows along the channel are dropped (``cut_rows -row_min_width``),
-since the grid's straps do not reach rows that short and the channel carries wires only.
+Global routing of the engine now takes 7 s. The rows along the channel are dropped (``cut_rows -row_min_width``)
+because the grid's straps do not reach rows that short, and the channel carries wires only.
 
 Macros on the register tree
 ---------------------------
 
-The tree builder gave the two banks a tree of their own. The clock stage now takes the banks' clock pins off before
-the tree is built and gives each bank a buffer of its own beside its pins, fed from the tree net that brings it
+The tree builder gave the two banks a separate tree. The clock stage now takes the banks' clock pins off before the
+tree is built and gives each bank a buffer beside its pins, fed from the tree net that brings it
 nearest the registers' mean arrival, padded with buffers where it is early. The registers span 1.49 to 1.73 ns at
 the slow corner with estimated wires, and the banks' clock pins are within 0.05 ns of the mean.
 
@@ -49,9 +49,9 @@ Hold at the SRAM inputs after routing
 -------------------------------------
 
 Repair before routing met hold (+0.05 ns), but the extracted wires gave -0.57 ns at the banks' write inputs. The
-placement estimates were slower than the routed wires on both the data path (flop and buffer, 1.16 ns estimated,
-0.50 ns extracted) and the clock path, and the banks' hold time is 0.75 to 1.0 ns at the slow corner, so the
-difference mattered there first:
+placement estimates were slower than the routed wires on both the data path (flop and buffer, 1.16 ns estimated and
+0.50 ns extracted) and the clock path. The banks' hold time is 0.75 to 1.0 ns at the slow corner, so the difference
+mattered there first:
 
 .. code-block:: text
 
@@ -60,15 +60,16 @@ difference mattered there first:
 The ECO stage therefore repairs from extracted wires. Repair on the routed database crashed the detailed router in
 pin access, twice: the guides stored with the database no longer covered the pins that repair had moved. The stage
 now takes up every signal wire and guide, repairs hold, design rules and setup with the timer still holding the
-extracted parasitics, and routes the block again (about 6 minutes). A second round stopped with EST-0104, since the
-parasitics that the reroute left in the timer clash with a new extraction, so the stage makes one round. Antennas left
-by the router are repaired with diodes between the fill cells, without moving any other cell, since a legalization
-there made the router find pins outside their guides (DRT-0206).
+extracted parasitics, and routes the block again (about 6 minutes). A second round stopped with EST-0104 because the
+parasitics that the reroute left in the timer clash with a new extraction, so the stage makes one round only. Antennas
+left by the router are repaired with diodes between the fill cells, without moving any other cell, because a
+legalization there made the router find pins outside their guides (DRT-0206).
 
 Two more faults were found on the way. Extraction without a SPEF read back for each corner left the slow corner
-without wire parasitics, so the ECO read setup about 2 ns too good; each corner is now read from its own SPEF. And
-extraction drops the router's patches from the database in memory, so the first sign-off run found 1,450 Min_Area
-markers on Metal3 and Metal4 and 14,179 on Metal2 in the GDS; the database is now written before every extraction.
+without wire parasitics, so the ECO read setup about 2 ns too good. Each corner is now read back from its SPEF.
+Extraction also drops the router's patches from the database in memory, which is why the first sign-off run found
+1,450 Min_Area markers on Metal3 and Metal4 and 14,179 on Metal2 in the GDS. The database is now written before every
+extraction.
 
 Bank read path
 --------------
@@ -87,7 +88,7 @@ a short straight wire:
 
 Repair on the global routes (now part of routing) mended 26 slews but not this path (-1.07 ns at global route), and
 the ECO left it at -1.38 ns. The bank's clock-to-output is 6.9 ns at the slow corner, so the register has to sit in
-the band beside the banks; keeping ``u_buffer`` in a fence over the band is the next change, not yet run.
+the band beside the banks. The next change keeps ``u_buffer`` in a fence over the band, and it has not been run yet.
 
 Results
 -------
@@ -97,26 +98,26 @@ before ``5f2b8f3``, clock tree and repair from ``2a7f7f8``, routing and ECO from
 stopped with EST-0104 after the first round's database had been written) and the final stage from ``4d35aca``. The
 sign-off figures are from ``signoff run signoff/bchd_engine.toml --record`` on that database.
 
-=================================  ====================  ==========================================
-Figure                             Engine                Source
-=================================  ====================  ==========================================
-Setup slack, slow corner           -1.40 ns (1 endpoint)  sign-off timing
-Hold slack, all corners            +0.097 ns             sign-off timing
-Registers' clock arrival           1.47 to 1.75 ns       clock stage, estimated wires, slow corner
-Register mean arrival (views)      1.414 / 0.897 / 0.621 ns  slow / typical / fast views
-Cell area                          340,436 um2           sign-off placement
-Core utilization                   52.3% with scan flops, 56.3% placed  check_floorplan on final.odb
-Wire length                        1.18 m                sign-off routing
-Power                              11.64 mW              sign-off power, top bench workload
-Router markers, DRC, LVS           none                  sign-off routing, drc, lvs
-Scan chains                        1,139 and 1,140 flops, shift passes  make scan-sim-engine
-=================================  ====================  ==========================================
+=================================  =======================================  ==========================================
+Figure                             Engine                                   Source
+=================================  =======================================  ==========================================
+Setup slack, slow corner           -1.40 ns (1 endpoint)                    sign-off timing
+Hold slack, all corners            +0.097 ns                                sign-off timing
+Registers' clock arrival           1.47 to 1.75 ns                          clock stage, estimated wires, slow corner
+Register mean arrival (views)      1.414 / 0.897 / 0.621 ns                 slow / typical / fast views
+Cell area                          340,436 um2                              sign-off placement
+Core utilization                   52.3% with scan flops, 56.3% placed      check_floorplan on final.odb
+Wire length                        1.18 m                                   sign-off routing
+Power                              11.64 mW                                 sign-off power, top bench workload
+Router markers, DRC, LVS           none                                     sign-off routing, drc, lvs
+Scan chains                        1,139 and 1,140 flops, shift passes      make scan-sim-engine
+=================================  =======================================  ==========================================
 
-The sign-off run ends ``SIGNOFF FAIL bchd_engine (not signed off): 27 passed; failed: slack, electrical``; both
-failures stand in ``signoff/pending``. Its own run times: DRC 12 minutes, the whole run 12 minutes at ``-j 6``.
+The sign-off run ends ``SIGNOFF FAIL bchd_engine (not signed off): 27 passed; failed: slack, electrical``, and both
+failures are listed in ``signoff/pending``. DRC took 12 minutes, and so did the whole run at ``-j 6``.
 
 .. image:: img/r04_engine_final.png
    :width: 50%
 
-
-Not run in this record: flat timing (it needs the top's run as well) and the IR check with the chip's sources.
+Flat timing was not run in this record, since it needs the top's run as well, and neither was the IR check with the
+chip's sources.

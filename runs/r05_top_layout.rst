@@ -2,18 +2,18 @@ r05: the top routed on the engine's views
 =========================================
 
 The top was taken from its floorplan to GDS on the engine's abstract and timing views of r04. Its clock tree and its
-global route needed changes; its timing repair after routing did not run, so the routed timing is reported as it is.
+global route needed changes. Its timing repair after routing did not run, so the routed timing is reported as it is.
 
 Clock tree
 ----------
 
-The top's tree reaches its own registers at about 2.5 ns at the slow corner, while an engine's registers sit 1.41 ns
-(its slow view's mean arrival) behind its clock pin. No net of the top's tree near an engine was early enough, and
-tree nets 3 mm away arrived 0.4 to 0.8 ns late through their long wires. Each engine is now fed by a trunk of its own
-from the clock pin (``sg13g2_buf_16`` every 600 um); the tree's root is delayed by buffers until no engine is late, and
-engines that are early are padded. ``axi_clk`` has a tree of its own, 1.6 ns faster than ``clk``'s; 20 buffers at its
-root bring its registers to ``clk``'s mean, which the clocks' synchronous paths need. The five SRAMs hang on the tree
-like the engine's banks.
+The top's tree reaches the registers of the top logic at about 2.5 ns at the slow corner, while an engine's registers
+sit 1.41 ns (its slow view's mean arrival) behind its clock pin. No net of the top's tree near an engine was early
+enough, and tree nets 3 mm away arrived 0.4 to 0.8 ns late through their long wires. Each engine is now fed by a
+separate trunk from the clock pin, with an ``sg13g2_buf_16`` every 600 um. The tree's root is delayed by buffers until
+no engine is late, and engines that are early are padded. ``axi_clk`` has a separate tree, 1.6 ns faster than the one
+for ``clk``. Its root carries 20 buffers, which bring its registers to the mean of the ``clk`` registers, as the
+synchronous paths between the clocks need. The five SRAMs hang on the tree like the engine's banks.
 
 .. code-block:: text
 
@@ -24,12 +24,12 @@ like the engine's banks.
    clock: u_engine0/clk at 1.523 ns, its registers at 2.935 ns
    clock: u_engine3/clk at 1.484 ns, its registers at 2.895 ns
 
-The engine views give 1.414, 0.897 and 0.621 ns at the slow, typical and fast corners; the trunk and the tree are
-built at the slow corner only, so the engines' arrival at the fast corner rests on the buffers' scaling alike.
+The engine views give 1.414, 0.897 and 0.621 ns at the slow, typical and fast corners. The trunk and the tree are
+built at the slow corner only, so the engines' arrival at the fast corner relies on the buffers scaling alike.
 
-``scan_en`` reaches the far engine 3.5 mm away and then fans out inside it, more than a functional cycle. The flow's
-constraints give it four ``clk`` cycles (a shift cycle is 40 ns); the sign-off modes hold it at 0 or time it at
-the shift period.
+``scan_en`` travels 3.5 mm to the far engine and then fans out inside it, which takes more than a functional cycle.
+The flow's constraints give it four ``clk`` cycles (a shift cycle is 40 ns), and the sign-off modes hold it at 0 or
+time it at the shift period.
 
 Global route
 ------------
@@ -63,15 +63,15 @@ Figure                             Top                         Source
 Setup slack, slow corner           -0.05 ns (TNS -0.07 ns)     final stage, the flow's SPEF
 Hold slack, every corner           -0.16 ns                    final stage, the flow's SPEF
 Global route overflow              none                        route stage
-Antenna violations                 none after three rounds      ECO stage
-Scan chains 8 and 9                2,226 and 47 flops           ``make scan-sim-top``
+Antenna violations                 none after three rounds     ECO stage
+Scan chains 8 and 9                2,226 and 47 flops          ``make scan-sim-top``
 Channels between engines           12.96 um                    ``check-final-top``
 =================================  ==========================  ===========================================
 
-The top was built stage by stage in the working tree: floorplan to routing with the flow between ``5f2b8f3`` and
-``ff959ef`` on the views of the engine's first final database, and the ECO and final stages of ``4d35aca`` (the ECO's
-first attempt, with timing repair, crashed; its database after the antenna repair is the final one). The engine's views
-of r04 replaced the first ones before the sign-off run.
+The top was built stage by stage in the working tree. The stages from floorplan to routing used the flow between
+``5f2b8f3`` and ``ff959ef`` on the views of the engine's first final database, and the ECO and final stages used
+``4d35aca``. The ECO's first attempt, with timing repair, crashed, and the database that this attempt wrote after the
+antenna repair is the final one. The engine's views of r04 replaced the first ones before the sign-off run.
 
 .. image:: img/r05_top_final.png
    :width: 100%

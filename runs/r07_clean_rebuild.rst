@@ -3,8 +3,8 @@ r07: the first rebuild from a clean checkout
 
 ``make signoff`` ran end to end on a fresh clone of ``76bd8e9`` with an empty build folder, at the default four
 threads. It synthesized both levels, took the engine to GDS and its views, ran the sign-off command on the engine,
-took the top to GDS on those views, ran the command on the top, and then the own checks and the scan simulation. It
-took 128 minutes and ended ``signoff: FAIL`` (exit status 2), as expected with the misses listed in
+took the top to GDS on those views, ran the command on the top, and then the project checks and the scan simulation.
+It took 128 minutes and ended ``signoff: FAIL`` (exit status 2), as expected with the misses listed in
 ``signoff/pending``. The command's lock check reads N/A there, since the clone has no lock beside it.
 
 Engine
@@ -44,12 +44,12 @@ Top
    PASS  drc          3 of 3 items passed, 2023 s
    SIGNOFF FAIL bchd (not signed off): 26 passed; failed: slack; open: gatesim, electrical, levels
 
-The input buffer that the flow now puts on ``test_mode`` did not cure its slew: repair skips a net under case
+The input buffer that the flow now puts on ``test_mode`` did not cure its slew. Repair skips a net under case
 analysis, and the flow's SDC holds ``test_mode`` at 0, so one buffer still drove the whole net. The hold misses are
 the ones of r05, since the top's ECO repairs antennas only.
 
-Own checks
-----------
+Project checks
+--------------
 
 ===========================  =======  =============================================================================
 Check                        Result   Figure
@@ -66,11 +66,11 @@ Causes and fixes
 ----------------
 
 The top's gate simulation fails from random and all-ones starts on engine assertions that fire before the engine's
-first reset. The engine's assertions now wait for a first reset (``860de49``); with that RTL the command's gate
-simulation of the top passed all 22 runs on the r05 netlists (``signoff run --only gatesim``, own out folder). The
-change moved the engine's synthesized netlist from 15,228 to 15,812 cells, although the new register has no reader
-and is removed; with the band of 410 um that the plan kept for the top, the engine pitch would have grown to 14
-straps. The band is now 408 um, and the outline is given in the plan.
+first reset. The engine's assertions now wait for a first reset (``860de49``). With that RTL the command's gate
+simulation of the top passed all 22 runs on the r05 netlists (``signoff run --only gatesim``, in a separate out
+folder). The change moved the engine's synthesized netlist from 15,228 to 15,812 cells, although the new register has
+no reader and is removed. With the band of 410 um that the plan kept for the top, the engine pitch would have grown
+to 14 straps. The band is now 408 um, and the outline is given in the plan.
 
 The engine's bank read path is fixed by a fence (``8eb322d``): every cell of the buffer unit between a bank pin and
 the first register is kept in the band between the banks. The first trial fenced the whole buffer unit and overflowed
@@ -90,12 +90,19 @@ For the top, two ways of repairing timing on the routed database were tried on c
   Failed to build tree from global routes for pin 'u_regs/_2351_/Y' ... found route to 1 pins, expected 2``, with or
   without the stored guides, and with placement parasitics set before it.
 
-So the top's ECO still repairs antennas only, and its timing must be met before detailed routing: its setup margin is
-0.15 ns and its hold margin 0.1 ns, with hold repaired on the global routes.
+The top's ECO therefore still repairs antennas only, and the top's timing must be met before detailed routing. Its
+setup margin is 0.15 ns and its hold margin 0.1 ns, and hold is repaired on the global routes.
 
 Hand-off views
 --------------
 
-``make handoff`` then ran on the same build in 33 seconds. It wrote the top's LEF and Liberty views (one session a
-corner) and collected, for each level, the GDS, LEF, Liberty of three corners, the netlist with and without supplies,
-SPEF of three corners and the SDC under ``build/handoff/``; the withdrawn-macro check passed on all 22 files.
+``make handoff`` then ran on the same build in 33 seconds. It wrote the top's LEF and Liberty views (one tool run for
+each corner) and collected the following for each level under ``build/handoff/``:
+
+* the GDS and the LEF
+* Liberty of three corners
+* the netlist with and without supplies
+* SPEF of three corners
+* the SDC
+
+The withdrawn-macro check passed on all 22 files.

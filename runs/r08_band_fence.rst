@@ -1,11 +1,15 @@
 r08: the band fence and repair before routing, rebuilt from clean checkouts
 ===========================================================================
 
-Three commits followed r07: the engine's assertions wait for a first reset (``860de49``); the banks' port logic is
-fenced into the band, repair keeps slew and load margins and frees ``test_mode`` while it repairs, hold is repaired on
-the global routes, and the top's band under the engines is 408 um (``8eb322d``); and cells that repair puts over a
-bank join the band (``88223f7``). ``make signoff`` ran from a fresh clone of each of the last two commits, at four
-threads, with empty build folders.
+Three commits followed r07:
+
+* ``860de49`` makes the engine's assertions wait for a first reset.
+* ``8eb322d`` fences the banks' port logic into the band, keeps slew and load margins in repair and frees
+  ``test_mode`` while it repairs, repairs hold on the global routes, and sets the top's band under the engines to
+  408 um.
+* ``88223f7`` lets cells that repair puts over a bank join the band.
+
+``make signoff`` ran from a fresh clone of each of the last two commits, at four threads, with empty build folders.
 
 The engine at 8eb322d
 ---------------------
@@ -21,14 +25,16 @@ The rebuild took 138 minutes and ended ``signoff: FAIL``. The engine's run:
            fail drop/VDD: 1.6651 % (at most 1.5), 20 mV at u_buffer/u_bank1/wire5876 (14.357, 627.027)
    SIGNOFF FAIL bchd_engine (not signed off): 24 passed; failed: ir, slack, clocks, record; open: electrical
 
-Setup now passes at +0.186 ns and hold at +0.039 ns; the slack and clock failures are pending rows that nothing fails
-any more, and the record failure is the figures that moved (setup, cells, wire length). The bank read path of r07 is
-gone. The slew and IR misses have one cause. Hold repair on the global routes put delay cells at bank 1's address
-pins, over the bank's edge; ``join_regions`` took a cell over a macro into the nearest region only for regions of type
+Setup now passes at +0.186 ns and hold at +0.039 ns. The slack and clock failures are pending rows that nothing fails
+any more, and the record failure comes from the figures that moved (setup, cells, wire length). The bank read path of
+r07 is gone.
+
+The slew and IR misses have one cause. Hold repair on the global routes put delay cells at bank 1's address pins,
+over the bank's edge. ``join_regions`` took a cell over a macro into the nearest region only for regions of type
 EXCLUSIVE, and the flow's fences are INCLUSIVE, so these cells stayed out of the band and were legalized up to 265 um
 away in the row under bank 1. The bank-address net then ran from the band round the bank and back, through buffers
-whose current drew 20 mV in that row (the own IR check read 1.667% there too). The fix in ``88223f7`` lists, for each
-level, the regions that such cells may join: the band at the engine, none at the top.
+whose current drew 20 mV in that row (the project's IR check read 1.667% there too). The fix in ``88223f7`` lists,
+for each level, the regions that such cells may join, which are the band at the engine and none at the top.
 
 The engine at 88223f7
 ---------------------
@@ -43,12 +49,12 @@ The engine at 88223f7
    PASS  gatesim      22 of 22 items passed, 643 s
    SIGNOFF FAIL bchd_engine (not signed off): 25 passed; failed: slack, clocks, electrical, record
 
-Setup +0.231 ns, hold +0.045 ns, power 11.78 mW. The slack, clock and slew failures are again pending rows with
-nothing under them. The record was renewed on this build with ``signoff run --only size,routing,slack --record``. Two
-loads stay over the limit, both on nets from the band (or its neighbour) to the Chien unit, which run round bank 1:
-repair measures a net by its straight-line tree, which crosses the bank, and so sees a shorter wire than the router
-builds. The ECO's repair round then moved the flow's own setup figure from +0.188 ns to -0.011 ns without clearing
-these two loads.
+Setup passes at +0.231 ns and hold at +0.045 ns, and the power is 11.78 mW. The slack, clock and slew failures are
+again pending rows with nothing under them. The record was renewed on this build with
+``signoff run --only size,routing,slack --record``. Two loads stay over the limit, both on nets from the band (or its
+neighbour) to the Chien unit, which run round bank 1. Repair measures a net by its straight-line tree, which crosses
+the bank, and so sees a shorter wire than the router builds. The ECO's repair round then moved the flow's setup figure
+from +0.188 ns to -0.011 ns without clearing these two loads.
 
 The top at 8eb322d
 ------------------
@@ -70,12 +76,8 @@ The top at 8eb322d
 Gate simulation passes at the top from every start. The ``test_mode`` net no longer shows in the slew list (13.4 ns in
 r05, 4.9 ns in r07). Hold improved from -0.180 to -0.086 ns at the slow corner and from -0.113 to -0.048 ns at the fast
 corner, but the top's ECO still cannot repair timing, so the routed wires decide the rest. The new setup miss is an
-input path: a hold delay cell on ``out_ready`` (0.59 ns) and a ``nor2b_1`` driving 191 fF of routed wire (1.97 ns).
-
-Own checks at 8eb322d: ``check-final-*``, ``check-withdrawn-final`` and ``scan-sim`` pass; ``check-ir`` fails on the
-engine's row under bank 1 (1.667% of VDD, the cause above); ``check-flat`` fails with setup -0.047 ns and hold
--0.061 ns (slow) and -0.048 ns (fast). Flat setup differs from the top's run because the input budgets count from the
-registers' mean clock arrival, and flat timing counts the engines' registers in that mean.
+input path through a hold delay cell on ``out_ready`` (0.59 ns) and a ``nor2b_1`` driving 191 fF of routed wire
+(1.97 ns).
 
 The top at 88223f7
 ------------------
@@ -94,19 +96,36 @@ The rebuild took 127 minutes and ended ``signoff: FAIL``. The top's run:
    PASS  drc          3 of 3 items passed, 1974 s
    SIGNOFF FAIL bchd (not signed off): 26 passed; failed: slack, record; open: electrical, levels
 
-Setup inside the top now passes at the slow corner, and so does hold there (+0.046 ns); the misses left are three
-AXI4-Lite ready outputs (-0.087 ns), hold at the fast corner into the AXI4-Lite read data (-0.032 ns, ten endpoints),
-three pins just over the slew limit, and five repair buffers on the nets to the engines over their load limit. Power
-is 63.4 mW. The record failure was the cell area (284,053 against 277,099 um2); the top's figures were renewed with
-``signoff run --only size,routing,placement,slack --record`` on this build.
+Setup inside the top now passes at the slow corner, and so does hold there (+0.046 ns). The misses left are the
+three AXI4-Lite ready outputs (-0.087 ns), hold at the fast corner into the AXI4-Lite read data (-0.032 ns, ten
+endpoints), three pins just over the slew limit, and five repair buffers on the nets to the engines over their load
+limit. Power is 63.4 mW. The record failure was the cell area (284,053 against 277,099 um2), and the top's figures
+were renewed with ``signoff run --only size,routing,placement,slack --record`` on this build.
 
 With the pending rows and figures of this commit, ``signoff run --only electrical,slack,clocks,ir,record`` on the
 engine and ``--only electrical,slack,clocks,levels,record`` on the top of this build read OPEN for every miss above and
-PASS for the rest (own out folders).
+PASS for the rest (each in a separate out folder).
 
-Own checks at 88223f7: ``check-ir`` passes (engine VDD 0.711%, top VSS 0.159%), ``check-final-*``,
-``check-withdrawn-final`` and ``scan-sim`` pass, and ``check-flat`` fails with setup -0.087 ns (the AXI4-Lite outputs)
-and hold -0.032 ns at the fast corner.
+Project checks
+--------------
+
+=========================  ============================================  ============================================
+Check                      8eb322d                                       88223f7
+=========================  ============================================  ============================================
+``check-final-*``          pass                                          pass
+``check-withdrawn-final``  pass                                          pass
+``scan-sim``               pass                                          pass
+``check-ir``               fail, engine's row under bank 1 at 1.667% of  pass (engine VDD 0.711%, top VSS 0.159%)
+                           VDD (the cause above)
+``check-flat``             fail, setup -0.047 ns, hold -0.061 ns (slow)  fail, setup -0.087 ns (the AXI4-Lite
+                           and -0.048 ns (fast)                          outputs), hold -0.032 ns at the fast corner
+=========================  ============================================  ============================================
+
+Flat setup at 8eb322d differs from the top's run because the input budgets count from the registers' mean clock
+arrival, and flat timing counts the engines' registers in that mean.
+
+Before and after
+----------------
 
 =====================  ================  ================  ================
 Figure                 r07 (76bd8e9)     r08 (8eb322d)     r08 (88223f7)
