@@ -62,8 +62,18 @@ $(call pnr_odb,$(1),$(2)): $(PNR_BUILD)/$(1)/$(2).hash | $(if $(3),$(call pnr_od
 	@rm -f $$@ && mkdir -p $$(@D)
 	set -o pipefail; $(call pnr_env,$(1),$(2)) $(OPENROAD) -no_init -exit flow/lib/run.tcl 2>&1 \
 		| tee $(PNR_BUILD)/$(1)/$(2).log
+	$(if $(filter eco,$(2)),$(call eco_second_round,$(1)),@true)
 	scripts/check_withdrawn.sh $$@ || { rm -f $$@; exit 1; }
 endef
+
+# The ECO's second round, when the first leaves misses on the extracted wires. It runs
+# the stage again in a folder of its own, with the first round's result as its input.
+eco_second_round = if [ -f $(PNR_BUILD)/$(1)/eco.retry ]; then set -o pipefail; \
+	rm -rf $(PNR_BUILD)/$(1)/eco_round2 && mkdir -p $(PNR_BUILD)/$(1)/eco_round2 \
+	&& ln -s ../eco.odb $(PNR_BUILD)/$(1)/eco_round2/route.odb \
+	&& $(call pnr_env,$(1),eco) BUILD_DIR=$(PNR_BUILD)/$(1)/eco_round2 ECO_ROUND=2 \
+		$(OPENROAD) -no_init -exit flow/lib/run.tcl 2>&1 | tee -a $(PNR_BUILD)/$(1)/eco.log \
+	&& mv $(PNR_BUILD)/$(1)/eco_round2/eco.odb $(PNR_BUILD)/$(1)/eco.odb && rm $(PNR_BUILD)/$(1)/eco.retry; fi
 
 pnr_before_scan := floorplan
 pnr_before_grid := scan

@@ -89,6 +89,28 @@ place_pin_groups $pin_groups {clock egress} [expr {$egress_x0 + $pin_margin}] [e
 place_pin_groups $pin_groups {registers test} [expr {$channel_y0 + 5}] [expr {$channel_y1 - 5}]
 check_pins_placed
 
+# Reset unit at the west end of the channel, beside the AXI4-Lite pins. The core
+# synchronizer's output closes the ready registers there, and without the fence the
+# placer pulled it away from its first stage towards them, and repair buffered the
+# wire between the two stages.
+set reset_members {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $reset_unit [$inst getName]]} {
+    lappend reset_members $inst
+  }
+}
+if {[llength $reset_members] == 0} {
+  fail "no instance matches $reset_unit"
+}
+set region [odb::dbRegion_create [ord::get_db_block] reset_unit]
+odb::dbBox_create $region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $channel_y0] \
+  [ord::microns_to_dbu [expr {$margin_x + $reset_fence_width}]] [ord::microns_to_dbu $channel_y1]
+set group [odb::dbGroup_create $region reset_unit]
+foreach inst $reset_members {
+  $group addInst $inst
+}
+puts [format "fence: %d instances of %s at the west end, %.0f um wide" [llength $reset_members] $reset_unit $reset_fence_width]
+
 # Rows, cut under the engines, the macros and their halos. The channels between the
 # engines are left without rows, since a rail there would meet no strap.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_max

@@ -19,6 +19,8 @@ set ingress_gap 120.0
 set macro_spacing 30.0
 set egress_gap_min 150.0
 set logic_channel_min 100.0
+set reset_unit {u_reset/*}
+set reset_fence_width 40.0
 set macro_regions {}
 
 # Pins in the committed pin order. Ingress sits west of the ring, clk, rst_n and egress
@@ -63,12 +65,9 @@ set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
 set eco_hold_margin 0.1
 
-# The top's reroute after repair crashed the detailed router in pin access (FlexPA,
-# signal 11), and repair that keeps the routed wires stopped on RSZ-0074, so its ECO
-# repairs antennas only. Timing is met before detailed routing instead, with hold also
-# repaired on the global routes and wider margins: the extracted wires took 0.05 ns of
-# setup at the AXI ready outputs and 0.17 ns of hold across clk and axi_clk.
-set eco_timing_repair 0
+# Timing is met before detailed routing with wider margins, since the extracted wires
+# took 0.05 ns of setup at the AXI4-Lite outputs and 0.17 ns of hold across clk and
+# axi_clk. The ECO repairs what is left from the extracted wires.
 set setup_margin 0.15
 set hold_margin 0.1
 

@@ -1,5 +1,5 @@
-# ECO on the routed database, shared by both levels: antenna repair, and timing repair
-# from the extracted wires
+# ECO on the routed database, shared by both levels: timing repair from the extracted
+# wires, which routes again only the nets that repair changed, and antenna repair
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -15,56 +15,183 @@ if {![info exists eco_timing_repair]} {
   set eco_timing_repair 1
 }
 
-repair_routed_antennas eco
+# A second round, in a session of its own, judges and repairs what the first round's
+# routing changed. Extraction in the session that routed differs from a fresh read of
+# the same database: in r09 it put an engine clock-gate enable at -0.146 ns, where a
+# fresh session read +0.113 ns and sign-off +0.189 ns.
+set round [env_or ECO_ROUND 1]
+set retry_file [file join $build_dir eco.retry]
+file delete $retry_file
 
-# Timing from the extracted wires. Placement estimates made these nets slower than
-# they are routed, so hold repair before routing left misses, mainly at the SRAMs'
-# inputs, whose hold time is 0.75 to 1.0 ns at the slow corner. A round repairs from
-# the extracted wires and routes the block again. A second round stops with EST-0104
-# (the timer's parasitics from the reroute clash with the new extraction), so there is
-# one round of repair and the routed result is reported as it is.
-# Extraction drops the router's patches (Min_Area fills) from the database in memory,
-# so the database is written before every extraction, and the last one written is the
-# stage's result.
-for {set round 1} {$round <= 2} {incr round} {
-  write_db [stage_path $stage]
-  set stage_written 1
-  annotate_corners [file join $build_dir eco_parasitics]
-  set setup_slack [sta::worst_slack -max]
-  set hold_slack [sta::worst_slack -min]
+proc report_extracted {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and load misses from the extracted wires" \
-    $round $setup_slack $hold_slack $electrical]
-  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round == 2 || !$eco_timing_repair} {
-    break
-  }
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew and load misses from the extracted wires" \
+    $label $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
 
-  # Repair on the routed database crashed in the router's pin access, through the
-  # guides stored with it, which no longer covered moved pins. Every signal wire and
-  # guide is taken up first; the timer keeps the extracted parasitics of the nets that
-  # repair leaves alone.
+# Drivers of nets that break a slew or load limit on the extracted wires get the
+# strongest cell of their kind up to drive 8, which keeps their own input load small.
+# Repair judges a net that it changes by a straight-line estimate, which misses the
+# detour round a macro, so it kept a buffer at bank 0's read address that drove 205 fF
+# of routed wire (r09).
+proc upsize_violating_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set resized 0
+  foreach name [lsort -unique $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+      continue
+    }
+    set best $master
+    foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] {get_name $lib_cell}]] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" $cell -> size] && $size > $strength && $size <= 8} {
+        set best $cell
+        set strength $size
+      }
+    }
+    if {$best ne $master} {
+      replace_cell $name $best
+      puts "eco: $name from $master to $best"
+      incr resized
+    } else {
+      puts "eco: $name is already the strongest $family"
+    }
+  }
+  return $resized
+}
+
+# Pins of every routed net, with the place and master of each cell
+proc net_pins {} {
+  set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set entries [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
-    $net clearGuides
+    dict set pins [$net getName] [lsort $entries]
   }
+  return $pins
+}
+
+# Timing from the extracted wires. Extraction reorders the wires in memory and drops
+# the router's patches (Min_Area fills), so each wire is kept in its net's global-wire
+# slot and put back afterwards. The detailed router would otherwise see every patch
+# missing.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    [odb::dbWire_create $net 1] append $wire
+  }
+}
+annotate_corners [file join $build_dir eco_parasitics]
+foreach net [$block getNets] {
+  if {[set kept [$net getGlobalWire]] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net 0] append $kept
+  odb::dbWire_destroy $kept
+}
+set misses [report_extracted "before repair"]
+set hold_slack [sta::worst_slack -min]
+
+# Repair between the start and end of incremental global routing. Nets that repair
+# leaves alone keep their extracted parasitics and their wires; changed nets are
+# estimated from placement, since their stored guides give the resizer incomplete
+# trees (RSZ-0074). No detailed routing may run in this session before it: the
+# router's pin access then keeps cells that repair removes, and crashes in
+# genInstRowPattern once a neighbour in the row moves.
+if {$misses && $eco_timing_repair} {
   remove_fillers
+  set pins_before [net_pins]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  upsize_violating_drivers
+  est::set_parasitics_src placement
+
   # Hold buffers at the SRAMs' inputs broke their transition limits (0.38 ns at the
   # fast corner), so the design rules are repaired after them
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
-  repair_electrical
+  # Routed nets longer than the resizer's default limit (about 1.4 mm) pass their slew
+  # and load limits from the extracted wires, and need no buffers
+  repair_electrical -max_wire_length 10000
   repair_timing -setup -setup_margin $setup_margin
+
+  # Only new and resized cells move
   join_regions
+  set locked {}
+  foreach {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
-  route_nets eco
-  repair_routed_antennas eco
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "eco: $changed nets changed by repair are routed again"
+  global_route -end_incremental
+
+  filler_placement $fillers
+  global_connect
+  if {$changed > 0} {
+    detailed_route -output_drc [file join $build_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+    if {$round < 2} {
+      close [open $retry_file w]
+    }
+  }
 }
+
+repair_routed_antennas eco
+
+# Extraction drops the router's patches from the database in memory, so the database
+# is written before it
+write_db [stage_path $stage]
+set stage_written 1
+annotate_corners [file join $build_dir eco_parasitics]
+report_extracted "after round $round, in the session that routed"
 
 report_worst_slack -max
 report_worst_slack -min

@@ -224,10 +224,10 @@ proc place_pin_row {pins side from to} {
 # Design rules, with the inputs that the flow's SDC holds set free while they are repaired:
 # repair skips a net under case analysis, and the top's test_mode net, held at 0, crossed
 # 4 mm with a 13 ns slew
-proc repair_electrical {} {
+proc repair_electrical {args} {
   set held [get_ports $::held_inputs]
   unset_case_analysis $held
-  repair_design {*}$::design_margins
+  repair_design {*}$::design_margins {*}$args
   set_case_analysis 0 $held
 }
 
