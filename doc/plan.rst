@@ -271,6 +271,33 @@ longer than 500 um were routed 1.27 times their bounding box at the median, most
 be about 210 / (0.223 x 1.27) = 741 um long by the estimate, which we round down to 700 um. In r08 two such nets from
 the band to the Chien unit reached 316 fF and 306 fF, and with the limit they were split (r09).
 
+A net that still has to go round a macro is found only on the extracted wires. The ECO then gives its driver the
+strongest cell of its kind up to drive 8. In r09 that was a buffer at bank 0's read address in the engine, which
+drove 205 fF of routed wire round bank 1 from 330 um away, with a slew of 0.805 ns against the bank's 0.595 ns.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Repair before routing works from placement and then global-route estimates, and the margins it keeps are the
+measured difference between those estimates and the extracted wires, per level and path class. The ECO repairs what
+is left on the extracted wires where it can.
+
+=========  ==================================  ===========================  =========================  ========
+Level      Path class                          Estimate after repair        Extracted                  Margin
+=========  ==================================  ===========================  =========================  ========
+Engine     setup, worst path                   +0.05 ns margin kept         +0.119 ns (r09)            0.05 ns
+Engine     hold, worst path                    +0.05 ns margin kept         +0.041 ns (r09)            0.05 ns
+Top        setup, worst path                   +0.40 ns at global route     +0.661 ns (r09)            0.15 ns
+Top        hold, engine outputs into the ring  +0.04 ns at global route     -0.133 ns (r09)            0.3 ns
+=========  ==================================  ===========================  =========================  ========
+
+The top's hold is the one class that the estimates flatter. An engine's status outputs reach the ring's registers
+at least 0.17 ns sooner than estimated relative to their clock, at the slow corner, where the top's registers are clocked
+about 2 ns later than the engines' pins to match the engines' own tree. The ECO cannot repair hold at the top, since
+the resizer stops on RSZ-0074 when it splits a net whose stored global route no longer matches (three arrangements
+were tried in r09). The top therefore repairs hold before routing with a 0.3 ns margin, which covers the 0.17 ns
+with room for the spread between builds.
+
 RTL freeze
 ----------
 

@@ -140,6 +140,13 @@ $(PNR_BUILD)/%/place.png: $(PNR_BUILD)/%/place.odb flow/lib/image.py
 	$(KLAYOUT) -zz -r flow/lib/image.py -rd def_file=$(@D)/place.def -rd lefs=$(call pnr_lefs,$*) \
 		-rd out=$@ -rd width=900
 
+$(PNR_BUILD)/%/final.png: $(PNR_BUILD)/%/final/final.odb flow/lib/image.py
+	$(KLAYOUT) -zz -r flow/lib/image.py -rd def_file=$(@D)/final/final.def -rd lefs=$(call pnr_lefs,$*) \
+		-rd out=$@ -rd width=900
+
+# Pictures of the final layouts, as committed with the run records
+pictures: $(PNR_BUILD)/bchd_engine/final.png $(PNR_BUILD)/bchd/final.png
+
 place-engine: $(PNR_BUILD)/bchd_engine/place.odb $(PNR_BUILD)/bchd_engine/place.png
 place-top: $(PNR_BUILD)/bchd/place.odb $(PNR_BUILD)/bchd/place.png
 place: place-engine place-top
@@ -157,4 +164,4 @@ final: final-engine final-top
 
 FORCE:
 
-.PHONY: place place-engine place-top check-floorplan engine-views final final-engine final-top FORCE
+.PHONY: pictures place place-engine place-top check-floorplan engine-views final final-engine final-top FORCE

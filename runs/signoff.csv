@@ -17,15 +17,15 @@ bchd,synth_cells,7928
 bchd,timed_endpoints,11051
 bchd,wire_length_um,1.37901e+06
 bchd_engine,bench_clean_latency_cycles,6
-bchd_engine,cell_area_um2,340436
-bchd_engine,core_area_um2,1.1398e+06
-bchd_engine,die_area_um2,1.15846e+06
+bchd_engine,cell_area_um2,347331
+bchd_engine,core_area_um2,1.14518e+06
+bchd_engine,die_area_um2,1.16389e+06
 bchd_engine,excepted_endpoints,0
 bchd_engine,exceptions,5
-bchd_engine,hold_slack_ns,0.045354
+bchd_engine,hold_slack_ns,0.043606
 bchd_engine,period_ns,8.695
-bchd_engine,power_mw,11.6426
-bchd_engine,setup_slack_ns,0.230763
+bchd_engine,power_mw,11.8035
+bchd_engine,setup_slack_ns,0.189153
 bchd_engine,synth_cells,15812
 bchd_engine,timed_endpoints,11771
-bchd_engine,wire_length_um,1.20962e+06
+bchd_engine,wire_length_um,1.21128e+06

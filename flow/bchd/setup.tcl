@@ -65,11 +65,14 @@ set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
 set eco_hold_margin 0.1
 
-# Timing is met before detailed routing with wider margins, since the extracted wires
-# took 0.05 ns of setup at the AXI4-Lite outputs and 0.17 ns of hold across clk and
-# axi_clk. The ECO repairs what is left from the extracted wires.
+# Timing is met before detailed routing, with margins taken from the difference between
+# the global-route estimate and the extracted wires (derived in the plan). Hold repair
+# on the routed top stops on RSZ-0074, so its hold is met before routing: engine outputs
+# into the ring read -0.133 ns extracted where the global routes gave +0.04 ns after
+# repair with a 0.1 ns margin (r09).
 set setup_margin 0.15
-set hold_margin 0.1
+set hold_margin 0.3
+set eco_hold_repair 0
 
 # Views
 set view_sdc constraints/bchd/flow.sdc

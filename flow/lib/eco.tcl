@@ -14,6 +14,9 @@ define_process_corner -ext_model_index 0 X
 if {![info exists eco_timing_repair]} {
   set eco_timing_repair 1
 }
+if {![info exists eco_hold_repair]} {
+  set eco_hold_repair 1
+}
 
 # A second round, in a session of its own, judges and repairs what the first round's
 # routing changed. Extraction in the session that routed differs from a fresh read of
@@ -117,11 +120,11 @@ set misses [report_extracted "before repair"]
 set hold_slack [sta::worst_slack -min]
 
 # Repair between the start and end of incremental global routing. Nets that repair
-# leaves alone keep their extracted parasitics and their wires; changed nets are
-# estimated from placement, since their stored guides give the resizer incomplete
-# trees (RSZ-0074). No detailed routing may run in this session before it: the
-# router's pin access then keeps cells that repair removes, and crashes in
-# genInstRowPattern once a neighbour in the row moves.
+# leaves alone keep their extracted parasitics and their wires, and changed nets are
+# estimated from placement, since their stored guides give the resizer incomplete trees
+# (RSZ-0074). No detailed routing may run in this session before it: the router's pin
+# access then keeps cells that repair removes, and crashes in genInstRowPattern once a
+# neighbour in the row moves.
 if {$misses && $eco_timing_repair} {
   remove_fillers
   set pins_before [net_pins]
@@ -137,7 +140,7 @@ if {$misses && $eco_timing_repair} {
 
   # Hold buffers at the SRAMs' inputs broke their transition limits (0.38 ns at the
   # fast corner), so the design rules are repaired after them
-  if {$hold_slack < 0} {
+  if {$hold_slack < 0 && $eco_hold_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
   # Routed nets longer than the resizer's default limit (about 1.4 mm) pass their slew
