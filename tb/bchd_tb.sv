@@ -1541,6 +1541,7 @@ module bchd_tb;
 
     // A reset around a status record on its way to the ring
     record_reset_sweep(5, 17);
+    record_reset_engines(5);
 
     // Accesses at the edges of a core reset
     core_reset_access_sweep(1'b0);
@@ -2444,6 +2445,55 @@ module bchd_tb;
     end
   endtask
 
+  // A core reset at each of the last cycles before a status record is written into the ring, with the record on
+  // each engine in turn. The record is a two-word frame's, so if it outlived the reset it would show as an
+  // uncorrectable refresh sector in the counters, IRQ_STATUS and irq. The window is placed from the record's write
+  // as a threshold change finds it, because a fixed offset from the frame end moves with every stage added to the
+  // reset pipeline or the status transport. Lone sectors bring the engine rotation round to the engine wanted
+  // before each timed frame.
+  task automatic record_reset_engines(input int cycles_before);
+    logic [3:0] threshold;
+    int record;
+    int flip;
+    threshold = threshold_now();
+    record = next_record(CLASS_CLEAN);
+    find_threshold_flip(record, flip, 2);
+    axi_write(ADDR_THRESHOLD, 32'(THRESHOLD_RESET));
+    $display("a two-word frame's status is written %0d cycles after its frame end, by threshold changes", flip);
+    for (int role = 0; role < 4; role++) begin
+      for (int offset = flip - cycles_before; offset <= flip; offset++) begin
+        logic [31:0] value;
+        longint end_edge;
+        int engine;
+        string what;
+        do
+          lone_sector(next_record(CLASS_CLEAN), engine);
+        while (engine != (role + 3) % 4);
+
+        // Registers are reset just after the fifth edge after the pin falls
+        wait_quiet();
+        end_edge = clk_edge + 20;
+        queue_sector(record, 2, end_edge);
+        wait_edge(end_edge + longint'(offset) - 6);
+        assert_core_reset(1'b1);
+        wait_cycles(2 + random_below(3));
+        release_core_reset(1'b1);
+        wait_core_ready();
+        wait_cycles(40);
+        if (last_frame_end_edge != end_edge)
+          fail("bench: a timed two-word frame missed its edge");
+
+        what = $sformatf("core reset %0d cycles after the frame end of a record for engine %0d", offset, role);
+        axi_read(ADDR_IRQ_STATUS, value);
+        if (value != 32'd0)
+          fail($sformatf("IRQ_STATUS is %08h after a %s", value, what));
+        check_irq(what);
+        check_cleared(what);
+      end
+    end
+    axi_write(ADDR_THRESHOLD, 32'(threshold));
+  endtask
+
   // Accesses offered around resets whose pins move anywhere inside a clk cycle. An accepted access gets its response,
   // unless the AXI4-Lite domain goes into reset before the response is taken, and an access still offered when the
   // reset ends is accepted then. Nothing is accepted while either domain is in reset (the protocol monitor).
@@ -2581,7 +2631,7 @@ module bchd_tb;
 
   // Refresh flag of a lone sector whose frame ends offset cycles before REFRESH_THRESHOLD changes from 0 to 1. It is
   // 0 when the sector's status was written before the change.
-  task automatic threshold_probe(input int record, input int offset, output bit new_applied);
+  task automatic threshold_probe(input int record, input int offset, output bit new_applied, input int length = -1);
     logic [31:0] value;
     longint change_edge;
     longint end_edge;
@@ -2591,7 +2641,7 @@ module bchd_tb;
     change_edge = next_axi_edge_after(clk_edge + 200 + longint'(offset));
     end_edge = change_edge - longint'(offset);
     seq = started;
-    queue_sector(record, -1, end_edge);
+    queue_sector(record, length, end_edge);
     axi_timed(change_edge, ADDR_THRESHOLD, 32'd1, -1, 8'h00, value);
     wait_quiet();
     if (last_frame_end_edge != end_edge || head <= seq)
@@ -2600,22 +2650,22 @@ module bchd_tb;
   endtask
 
   // The least frame-end offset at which a threshold change comes after the lone sector's status write
-  task automatic find_threshold_flip(input int record, output int flip);
+  task automatic find_threshold_flip(input int record, output int flip, input int length = -1);
     bit new_applied;
     int low;
     int high;
     low = 1;
     high = 1025;
-    threshold_probe(record, low, new_applied);
+    threshold_probe(record, low, new_applied, length);
     if (!new_applied)
       fail("a threshold written one cycle after a frame end did not apply to its sector");
-    threshold_probe(record, high, new_applied);
+    threshold_probe(record, high, new_applied, length);
     if (new_applied)
       fail($sformatf("a threshold written %0d cycles after a frame end applied to its sector", high));
     while (high - low > 1) begin
       int middle;
       middle = (low + high) / 2;
-      threshold_probe(record, middle, new_applied);
+      threshold_probe(record, middle, new_applied, length);
       if (new_applied)
         low = middle;
       else
