@@ -11,10 +11,10 @@ module xcheck_top;
   localparam int REPORT_LIMIT = 10;
   localparam real HALF_PERIOD_NS = 4.3475;
 
-  // A domain is in reset from the second edge of its clock after its pin falls. Its outputs are judged from the next
-  // edge of that clock, which samples the first cycle inside the reset: clk edge 3, and axi_clk's third edge (clk
-  // edge 5).
-  localparam int CORE_JUDGED_FROM = 3;
+  // The top's core registers are reset just after clk edge 5 after rst_n falls, and the axi_clk domain just after
+  // axi_clk's second edge after axi_rst_n falls. Each domain's outputs are judged from the next edge of its clock,
+  // which samples the first cycle inside the reset: clk edge 6, and axi_clk's third edge (clk edge 5).
+  localparam int CORE_JUDGED_FROM = 6;
   localparam int AXI_JUDGED_FROM = 5;
 
   logic clk = 1'b0;
