@@ -23,8 +23,10 @@ issued, so the select costs no cycle. The banks stand face to face at the engine
 down and bank 1 mirrored with its pins up, and the logic at their ports is fenced into the band between them. The
 capture registers then sit at the banks' pins.
 
-In the last sign-off run (r08) the engine's worst setup slack at the slow corner is +0.231 ns, so every bank read
-path has at least that much.
+In the sign-off run of release 1.0 (r10) the engine's worst setup slack at the slow corner is +0.189 ns, at a clock
+gate's enable. The bank read paths, from the clock of a bank to a capture register, have +0.618 ns (bank 0) and
++0.592 ns (bank 1). These two figures come from OpenSTA on the sign-off run's database and extracted parasitics with
+the functional constraints, since the command reports only the worst path of each group.
 
 Clean-sector latency
 --------------------

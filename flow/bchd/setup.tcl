@@ -67,11 +67,12 @@ set eco_hold_margin 0.1
 
 # Timing is met before detailed routing, with margins taken from the difference between
 # the global-route estimate and the extracted wires (derived in the plan). Hold repair
-# on the routed top stops on RSZ-0074, so its hold is met before routing: engine outputs
-# into the ring read -0.133 ns extracted where the global routes gave +0.04 ns after
-# repair with a 0.1 ns margin (r09).
+# on the routed top stops on RSZ-0074, so the ECO leaves hold alone. Engine outputs into
+# the ring need about 0.3 ns of hold margin before routing, but at 0.3 ns repair found
+# 3,973 endpoints and stopped at its buffer limit (RSZ-0060, r10), so the margin stays
+# at 0.1 ns and those paths are open.
 set setup_margin 0.15
-set hold_margin 0.3
+set hold_margin 0.1
 set eco_hold_repair 0
 
 # Views
