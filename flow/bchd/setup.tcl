@@ -67,13 +67,13 @@ set eco_hold_margin 0.1
 
 # Timing is met before detailed routing, with margins taken from the difference between
 # the global-route estimate and the extracted wires (derived in the plan). Hold repair
-# on the routed top stops on RSZ-0074, so the ECO leaves hold alone. Engine outputs into
-# the ring need about 0.3 ns of hold margin before routing, but at 0.3 ns repair found
-# 3,973 endpoints and stopped at its buffer limit (RSZ-0060, r10), so the margin stays
-# at 0.1 ns and those paths are open.
+# on the routed top stops on RSZ-0074, and a 0.3 ns hold margin before routing stopped
+# at repair's buffer limit (RSZ-0060, 3,973 endpoints, r10), so the ECO puts a delay
+# cell in front of each hold miss by script instead.
 set setup_margin 0.15
 set hold_margin 0.1
 set eco_hold_repair 0
+set eco_hold_delays 1
 
 # Views
 set view_sdc constraints/bchd/flow.sdc

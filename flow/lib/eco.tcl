@@ -17,6 +17,9 @@ if {![info exists eco_timing_repair]} {
 if {![info exists eco_hold_repair]} {
   set eco_hold_repair 1
 }
+if {![info exists eco_hold_delays]} {
+  set eco_hold_delays 0
+}
 
 # A second round, in a session of its own, judges and repairs what the first round's
 # routing changed. Extraction in the session that routed differs from a fresh read of
@@ -77,6 +80,29 @@ proc upsize_violating_drivers {} {
     }
   }
   return $resized
+}
+
+# A delay cell in front of each endpoint that misses hold, where the endpoint's setup
+# slack can take the cell's delay. insert_buffer builds no tree from the stored global
+# routes, which stopped hold repair on RSZ-0074 at the top (r09).
+proc insert_hold_delays {cell setup_room} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  set inserted 0
+  foreach name [lsort -unique $endpoints] {
+    set pin [get_pins $name]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_room} {
+      puts [format "eco: %s misses hold, but its setup slack of %.3f ns leaves no room" $name $setup_slack]
+      continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name hold_delay -net_name hold_delay_net
+    incr inserted
+  }
+  puts "eco: $inserted delay cells in front of hold misses"
+  return $inserted
 }
 
 # Pins of every routed net, with the place and master of each cell
@@ -142,6 +168,9 @@ if {$misses && $eco_timing_repair} {
   # fast corner), so the design rules are repaired after them
   if {$hold_slack < 0 && $eco_hold_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+  }
+  if {$hold_slack < 0 && $eco_hold_delays} {
+    insert_hold_delays sg13g2_dlygate4sd1_1 1.0
   }
   # Routed nets longer than the resizer's default limit (about 1.4 mm) pass their slew
   # and load limits from the extracted wires, and need no buffers
