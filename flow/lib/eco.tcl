@@ -46,6 +46,7 @@ proc report_extracted {label} {
 proc upsize_violating_drivers {} {
   with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
   set drivers {}
+  set driver_pins [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
@@ -55,13 +56,16 @@ proc upsize_violating_drivers {} {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      set cell_name [get_full_name [get_cells -of_objects $driver]]
+      lappend drivers $cell_name
+      dict lappend driver_pins $cell_name [get_full_name $driver]
     }
   }
   set resized 0
   foreach name [lsort -unique $drivers] {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+      lappend ::unsized_drivers {*}[dict get $driver_pins $name]
       continue
     }
     set best $master
@@ -77,17 +81,39 @@ proc upsize_violating_drivers {} {
       incr resized
     } else {
       puts "eco: $name is already the strongest $family"
+      lappend ::unsized_drivers {*}[dict get $driver_pins $name]
     }
   }
   return $resized
 }
 
-# A delay cell in front of each endpoint that misses hold, where the endpoint's setup
-# slack can take the cell's delay. insert_buffer builds no tree from the stored global
+# A driver that cannot be sized, such as a macro's output, gets a buffer at its pin when
+# the path has the room (the ring's read data drove 66 fF against 64 fF at the top, r10)
+proc buffer_unsized_drivers {cell setup_room} {
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach name [lsort -unique $::unsized_drivers] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_room} {
+      puts "eco: $name drives too much, but its path has no room for a buffer"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+      -buffer_name load_buffer -net_name load_buffer_net
+    puts "eco: $name gets a $cell at its pin"
+  }
+}
+
+# A delay cell in front of each endpoint whose hold slack is under the margin, where
+# the endpoint's setup slack can take the cell's delay. Sign-off's extraction read hold
+# 0.02 ns worse than the flow's at the top (r10), hence the margin. insert_buffer builds no tree from the stored global
 # routes, which stopped hold repair on RSZ-0074 at the top (r09).
-proc insert_hold_delays {cell setup_room} {
+proc insert_hold_delays {cell margin setup_room} {
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     lappend endpoints [get_full_name [get_property $path_end endpoint]]
   }
   set inserted 0
@@ -95,13 +121,13 @@ proc insert_hold_delays {cell setup_room} {
     set pin [get_pins $name]
     set setup_slack [get_property $pin slack_max]
     if {$setup_slack < $setup_room} {
-      puts [format "eco: %s misses hold, but its setup slack of %.3f ns leaves no room" $name $setup_slack]
+      puts [format "eco: %s is short of hold, but its setup slack of %.3f ns leaves no room" $name $setup_slack]
       continue
     }
     insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name hold_delay -net_name hold_delay_net
     incr inserted
   }
-  puts "eco: $inserted delay cells in front of hold misses"
+  puts "eco: $inserted delay cells in front of endpoints short of hold"
   return $inserted
 }
 
@@ -161,7 +187,9 @@ if {$misses && $eco_timing_repair} {
     }
   }
   global_route -start_incremental
+  set ::unsized_drivers {}
   upsize_violating_drivers
+  buffer_unsized_drivers sg13g2_buf_4 0.5
   est::set_parasitics_src placement
 
   # Hold buffers at the SRAMs' inputs broke their transition limits (0.38 ns at the
@@ -169,8 +197,8 @@ if {$misses && $eco_timing_repair} {
   if {$hold_slack < 0 && $eco_hold_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
-  if {$hold_slack < 0 && $eco_hold_delays} {
-    insert_hold_delays sg13g2_dlygate4sd1_1 1.0
+  if {$hold_slack < $eco_hold_margin && $eco_hold_delays} {
+    insert_hold_delays sg13g2_dlygate4sd1_1 $eco_hold_margin 1.0
   }
   # Routed nets longer than the resizer's default limit (about 1.4 mm) pass their slew
   # and load limits from the extracted wires, and need no buffers
