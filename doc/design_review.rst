@@ -126,8 +126,9 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The chip delivers the clocks within 0.25 ns, which is added to the uncertainty between the clocks in both
        directions and stated in the integration notes.
-     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks), timed at sign-off. In r08 hold between
-       the clocks misses by 0.032 ns at the fast corner, into the AXI4-Lite read data (``signoff/pending``).
+     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks), timed at sign-off. In release 1.0 (r10)
+       hold between the clocks misses by 0.024 ns at the fast corner, at three AXI4-Lite read-data registers
+       (``signoff/pending``).
    * - R16
      - The first synthesis put the engine at 25,639 cells against 17,500, half of it in BM at two cycles an
        iteration, which is far faster than the 532-cycle Chien search that it only has to overlap.
@@ -142,8 +143,9 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
        sectors, window from sector 16 to 96) reads 133.000, and an all-full-path stream first stalls the ingress at
        about its 1,770th sector. The figure meets 150 either way, but it is not the sustained rate.
      - minor
-     - Top run ``test=full_path`` measures in steady state, over about 2,400 sectors with its window after the
-       stall point. The plan states 534/4 = 133.5 and why a short run reads 133.
+     - Top run ``test=full_path`` measures in steady state. It sends 2,600 full-path sectors and measures 296 of
+       them from sector 2,300, after the ingress first waits, which it does at sector 2,256 in simulation (the plan
+       estimated about 1,770). The plan states 534/4 = 133.5 and why a short run reads 133.
      - Top run ``test=full_path``.
    * - R18
      - The plan's figures for P = 6 (the eighth of a run of 32 full-path sectors done 870 + 177 x 7 = 2,109 cycles

@@ -3,7 +3,7 @@ BCHD integration notes
 
 BCHD is delivered as one hardened block (``bchd``) that contains four placed copies of the hardened engine
 (``bchd_engine``). This note lists what the chip must provide and what it can rely on at the block's boundary. Port
-behaviour is specified in ``doc/interface.rst``.
+behaviour is specified in the BCHD interface specification.
 
 Clocks
 ------
@@ -131,11 +131,11 @@ analysed with its sources at those crossings and nowhere else (``make check-ir``
 100 um of height, 50 um apart. Where the chip's straps will fall is not known, so the VDD strap is tried at 0, 25, 50
 and 75 um from the block's south edge and the worst result is kept. From the crossings to any cell the drop is held to
 3% of the supply per rail, 1.5% in the top's grid down to the engines' supply pins and 1.5% in the engines' own grid,
-since the two drops add. The drop in the chip's own grid comes on top of that. In the last sign-off run (r08) the
-worst drops were 0.71% of VDD in the engine and 0.16% of VSS at the top.
+since the two drops add. The drop in the chip's own grid comes on top of that. In release 1.0 (r10) the
+worst drops were 0.246% of VDD in the engine and 0.166% of VSS at the top, 0.342% of VDD for the two together.
 
 The sign-off command's IR check has no sources configured, so it feeds each net over the whole length of its
-TopMetal1 straps. It passes at both levels in r08, but it is the milder of the two analyses.
+TopMetal1 straps. It passes at both levels in r10, but it is the milder of the two analyses.
 
 Layers
 ------
@@ -148,7 +148,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their final databases and collects them, with the committed
 constraints and pin order, under ``build/handoff/<level>/`` (``bchd`` and ``bchd_engine``). It runs the
-withdrawn-macro check on every file it collects.
+withdrawn-macro check on every file it collects. The views of release 1.0 were built so in the release run (r10), and
+that run's record says which of its sign-off checks passed.
 
 ==========  =========================  ===============================================================================
 View        Files                      How it is made
@@ -179,7 +180,7 @@ Pin order   ``<level>_pin_order.txt``  Copied from ``constraints/<level>/pin_ord
 ==========  =========================  ===============================================================================
 
 The timing views are written with the flow's constraints, so they carry the scan paths too. The mode files count the
-budgets from the registers' mean clock arrival with a helper of the sign-off command (its ``sdc.tcl``), so they can
+budgets from the registers' mean clock arrival with a script of the sign-off command (its ``sdc.tcl``), so they can
 be read only where that command is installed.
 
 Estimates

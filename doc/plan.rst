@@ -100,7 +100,7 @@ The engine bench measures 534 cycles a full-path sector, two more than the Chien
 than the ingress word rate of 133 words a sector. With half the sectors on the full path the engines are loaded to
 about half of that, and the difference never shows. With all sectors on the full path it shows only slowly. The half
 cycle a sector piles up in the engines' waiting stages and the reorder buffer, and an all-full-path stream is expected
-to stall the ingress for the first time at about its 1,770th sector. A shorter run reads 133.000 at the ingress,
+to stall the ingress for the first time at about its 1,770th sector (the bench sees it at the 2,256th). A shorter run reads 133.000 at the ingress,
 although its egress interval already shows 133.5, so the all-full-path rate is measured in a run that goes on well
 past that point, with its window after it. In steady state it is 133.5 cycles a sector at P = 8, against a target of
 150 x 8/P = 150.
@@ -288,15 +288,17 @@ Level      Path class                          Estimate after repair        Extr
 Engine     setup, worst path                   +0.05 ns margin kept         +0.119 ns (r09)            0.05 ns
 Engine     hold, worst path                    +0.05 ns margin kept         +0.041 ns (r09)            0.05 ns
 Top        setup, worst path                   +0.40 ns at global route     +0.661 ns (r09)            0.15 ns
-Top        hold, engine outputs into the ring  +0.04 ns at global route     -0.133 ns (r09)            0.3 ns
+Top        hold, engine outputs into the ring  +0.04 ns at global route     -0.133 ns (r09)            0.1 ns
 =========  ==================================  ===========================  =========================  ========
 
-The top's hold is the one class that the estimates flatter. An engine's status outputs reach the ring's registers
-at least 0.17 ns sooner than estimated relative to their clock, at the slow corner, where the top's registers are clocked
-about 2 ns later than the engines' pins to match the engines' own tree. The ECO cannot repair hold at the top, since
-the resizer stops on RSZ-0074 when it splits a net whose stored global route no longer matches (three arrangements
-were tried in r09). The top therefore repairs hold before routing with a 0.3 ns margin, which covers the 0.17 ns
-with room for the spread between builds.
+The top's hold is the class that the estimates flatter. In r09 an engine's status outputs reached the ring's
+registers at least 0.17 ns sooner than estimated relative to their clock, at the slow corner, where the top's
+registers are clocked about 2 ns later than the engines' pins to match the engines' own tree. A margin of 0.3 ns
+would cover that, but at 0.3 ns repair before routing found 3,973 endpoints and stopped at its buffer limit (r10),
+so the margin stays at 0.1 ns. In the release build these paths passed (+0.026 ns at the slow corner), and three
+paths from ``clk`` to ``axi_clk`` missed by 0.024 ns at the fast corner. Hold repair on the routed top stops on
+RSZ-0074 whenever it splits a net whose stored global route no longer matches (three arrangements were tried in r09),
+so the top's ECO puts a delay cell in front of each endpoint under its 0.1 ns margin by script instead.
 
 RTL freeze
 ----------

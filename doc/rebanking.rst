@@ -57,3 +57,6 @@ the LEF and Liberty views and the GDS of both levels, and on every file that ``m
 stops there, and a netlist, database, view or GDS that names the macro is deleted. ``make check-withdrawn-final``
 runs it once more on the final netlists, databases and GDS of both levels and on the engine's views, as part of
 ``make signoff``.
+
+In the release run (r10) every final netlist, database, view and GDS of both levels was clean, as were the 32 files
+that ``make handoff`` collected, and ``make kit-test`` passed in CI.

@@ -25,6 +25,10 @@ r08    band fence (8eb322d)    bchd_engine  sign-off        +0.186    0         
 r08    band fence (8eb322d)    bchd         sign-off        -0.181    see r08   -0.086   0         clean  6.37 mm2 die
 r08    band fence (88223f7)    bchd_engine  sign-off        +0.231    0         +0.045   0         clean  345,743 um2
 r08    band fence (88223f7)    bchd         sign-off        -0.087    see r08   -0.032   0         clean  6.37 mm2 die
+r09    registered AXI, ECO     bchd_engine  sign-off        +0.189    0         +0.044   0         clean  347,330 um2
+r09    registered AXI, ECO     bchd         eco (flow)      +0.661    0         -0.133   0         n/a    6.37 mm2 die
+r10    release 1.0             bchd_engine  sign-off        +0.189    0         +0.044   0         clean  347,340 um2
+r10    release 1.0             bchd         sign-off        +0.486    0         -0.024   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed

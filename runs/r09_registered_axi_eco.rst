@@ -83,7 +83,8 @@ Three arrangements were tried on copies of the routed top: repair inside increme
 nets estimated from placement, repair before incremental routing started, and a full placement estimate with the
 extracted SPEF read over it. Each stopped on the same line. The resizer builds the tree of a net that hold repair has
 split from the net's stored global route whenever the database holds guides. The top therefore meets hold before
-routing with a margin of 0.3 ns, derived in the plan from this difference, and its ECO leaves hold alone.
+routing with a margin of 0.3 ns, derived from this difference, and its ECO leaves hold alone. The release build
+(r10) found that margin too wide for repair, and the top's ECO now inserts delay cells by script.
 
 The pin-access crash of r07 did not recur. It came from detailed routing that had run earlier in the same session:
 the router's pin access still held cells that repair then removed, and failed in ``genInstRowPattern`` once a
@@ -100,7 +101,7 @@ Engine hold, sign-off   +0.045 ns           +0.044 ns
 Engine loads            316 fF, 306 fF      none over (sign-off)
 Engine slews            none over           bank 0 ``B_ADDR[2]`` 0.805 ns, fixed by the ECO
 Top setup, extracted    -0.087 ns           +0.661 ns (flow's extraction)
-Top hold, extracted     -0.032 ns (fast)    -0.133 ns (slow), margin raised to 0.3 ns
+Top hold, extracted     -0.032 ns (fast)    -0.133 ns (slow)
 Top slew and load       8 pins over         none (flow's extraction)
 ======================  ==================  ===========================================
 

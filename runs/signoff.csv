@@ -2,18 +2,18 @@ name,figure,value
 bchd,bench_chien_bits_per_cycle,8
 bchd,bench_full_path_cycles_per_sector,133
 bchd,bench_mixed_cycles_per_sector,133
-bchd,cell_area_um2,284053
+bchd,cell_area_um2,296417
 bchd,core_area_um2,6.32195e+06
 bchd,die_area_um2,6.36737e+06
-bchd,excepted_endpoints,12
+bchd,excepted_endpoints,8
 bchd,exceptions,7
 bchd,full_path_rate_at_8_bits,133
-bchd,hold_slack_ns,-0.032371
+bchd,hold_slack_ns,-0.023818
 bchd,max_delays_ns,4
 bchd,period_ns,8.695
-bchd,power_mw,62.8249
-bchd,setup_slack_ns,-0.086617
-bchd,synth_cells,7928
+bchd,power_mw,64.2315
+bchd,setup_slack_ns,0.485993
+bchd,synth_cells,7943
 bchd,timed_endpoints,11051
 bchd,wire_length_um,1.37901e+06
 bchd_engine,bench_clean_latency_cycles,6

@@ -1,94 +1,152 @@
 # BCHD
 
 BCHD is the read-path ECC decoder of a four-channel NAND controller: binary BCH over GF(2^13) with 12-bit correction
-on 512-byte sectors, built as four identical decoder engines (`bchd_engine`, hardened once and placed four times)
-behind a distributor, with a reorder buffer that releases sectors in arrival order. It runs at 115 MHz on IHP SG13G2
-with 13 two-port SRAM macros. Clean sectors take a zero-syndrome bypass, one or two errors a closed-form solver, and
-the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search with in-line correction.
+on 512-byte sectors. Four identical decoder engines (`bchd_engine`, hardened once and placed four times) sit behind a
+distributor, and a reorder buffer releases the sectors in arrival order. Clean sectors take a zero-syndrome bypass,
+one or two errors a closed-form solver, and the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search
+with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-port SRAM macros.
 
-![Engine after routing, with the band between its banks fenced (run r08)](runs/img/r08_engine_final.png)
+![The block after routing, release 1.0 (r10): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r10_block_final.png)
 
-The design is not signed off. Both levels are rebuilt from a clean checkout to GDS by `make signoff`, and the
-sign-off command runs in full at both levels; what it still fails is listed in `signoff/pending` with its figure,
-and in the list below.
+Release 1.0 is not signed off. The sign-off command passes the engine (SIGNOFF PASS) and fails the top on two
+misses and on its record: one SRAM output drives 66 fF against 64 fF, and hold at the fast corner misses by 0.024 ns at
+three AXI4-Lite read-data registers. The ECO change that addresses both came after the release build and has not been
+through sign-off (see What is closed and what is open).
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
+Results are from the release 1.0 run (r10). The engine was built and signed off from a clean checkout of `ece9678`,
+and the top was built and signed off in the same checkout at `0343f89`, which changes no input of the engine
+(see Release 1.0 below).
+
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency`, r08 |
-| Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload`, r08 |
-| Full-path rate x P/8 | at most 150 cycles a sector | 133.000 (P = 8) | top bench `test=full_path`, r08 |
-| Setup slack at sign-off, slow corner | 0 ns | engine +0.231 ns; top met inside, -0.087 ns at three AXI4-Lite ready outputs | r08 (`88223f7`) |
-| Hold slack at sign-off, every corner | 0 ns | engine +0.045 ns; top +0.046 ns (slow), -0.032 ns (fast) | r08 (`88223f7`) |
-| Flat setup and hold, slow and fast | 0 ns | setup -0.087 ns (AXI4-Lite outputs), hold -0.032 ns (fast) | `make check-flat`, r08 (`88223f7`) |
-| Engine utilization | 52% | 52.3% with scan flops | `check-final-engine`, r08 |
-| Engine cells | estimate 17,500, limit 35,000 | 15,812 synthesized | r08 |
-| Static IR drop, chip straps as sources | 1.5% a level, 3% a rail | engine 0.71% (VDD), top 0.16% (VSS), 0.87% together | `make check-ir`, r08 (`88223f7`) |
-| Static IR drop, sign-off | 1.5% a level | pass at both levels | r08 (`88223f7`) |
-| DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | r08 |
-| Power, top bench workload | not limited | engine 11.8 mW, block 63.4 mW | r08 (`88223f7`) |
-| Scan shift through every chain | passes | passes on both final netlists | `make scan-sim`, r08 |
-| Outline | 2.5:1, channels at most 40 um | top 3,992 x 1,595 um, engine 987 x 1,179 um, channels 11.5 um | r08, `check-final-*` |
-| Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.6% | `make coverage`, `f772c45` |
-| Mutants caught, top | 26 of 30 overall, 14 of 20 in control | 27 of 30, 18 of 20 | r08 (`88223f7`) |
-| Mutants caught, engine | 26 of 30 overall, 14 of 20 in control | 27 of 30, 19 of 20 | r08 (`88223f7`) |
-| Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | `make kit-test` passes, final files clean | CI, `check-withdrawn-final` |
+| Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency` in the engine's sign-off run |
+| Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload` in the top's sign-off run |
+| All-full-path rate in steady state, x P/8 | at most 150 cycles a sector | 133.5 (P = 8) | top bench `test=full_path` in the top's sign-off run |
+| Setup slack, slow corner | at least 0 | engine +0.189 ns, top +0.486 ns | sign-off |
+| Hold slack, every corner | at least 0 | engine +0.044 ns, top -0.024 ns at the fast corner (3 endpoints), +0.026 ns at the slow | sign-off |
+| Slew, load and fanout | Liberty's limits | engine clean, top one pin at 66.08 fF against 64 fF (`u_ring/u_ring/u_macro/B_DOUT[13]`) | sign-off |
+| Flat setup and hold, slow and fast | at least 0 | setup +0.592 ns (slow), hold +0.026 ns (slow) and -0.024 ns (fast, the same three endpoints) | `check-flat` |
+| Engine utilization | 52% | 52.3% with scan flops before repair, 56.6% placed | `check-final-engine`, sign-off |
+| Channels between engines | at most 40 um | 11.52 um, plain (no cell inside) | `check-final-top` |
+| Engine cells | estimate 17,500 | 15,812 synthesized, 19,271 placed (110%) | sign-off, `check-cells` |
+| Top cells | estimate 12,000 | 7,943 synthesized, 15,269 placed (127%, with 2,831 tie cells and 628 antenna diodes) | sign-off, `check-cells` |
+| Whole block, placed cells | estimate 82,000 | 92,353 (113%), 13 macros | `check-cells` |
+| Outline | 2.5:1, frozen at RTL freeze | top 3,991.68 x 1,595.16 um (6,367,368 um2, goal 6,368,000), engine 986.88 x 1,179.36 um (1,163,887 um2, goal 1,164,000) | sign-off `goals` |
+| Static IR drop, sign-off | 1.5% a level | engine 0.244%, top 0.161% | sign-off |
+| Static IR drop from the chip's straps | 1.5% a level, 3% a rail | engine 0.246% (VDD), top 0.166% (VSS), together 0.342% of VDD and 0.240% of VSS | `check-ir` |
+| DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | sign-off |
+| Power, sign-off workload | not limited | engine 11.80 mW, top with four engines 64.23 mW (typical corner) | sign-off |
+| Scan shift through every chain | passes | passes on both final netlists (engine 2 chains, top 8 chains through the engines and 2 of its own) | `scan-sim` |
+| Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.9% | sign-off |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | engine 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
+| Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | every final netlist, database, view and GDS of both levels clean, and the kit test passes |  `check-withdrawn-final`, `make kit-test` in CI |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and vectors, the ordering models, the full-size RTL at both
-levels (frozen at `e56f65e`, with one later change whose reason is in the plan), both testbenches with the sign-off
-command's coverage and mutant checks, the four-state reset check, constraints by mode, the kit set-up, and a physical
-flow that takes both levels from synthesis to GDS: scan chains stitched by location with a shift simulation, clock
-trees with the SRAMs and the engines hung at the registers' mean arrival and `axi_clk` balanced to `clk`, the banks'
-port logic fenced into the band between them, routing with no overflow, antenna repair, fill without decap, an ECO
-stage, and the engine's views for each corner written one session at a time. `make signoff` has run end to end from
-clean checkouts (r07, r08), and `make handoff` has built the hand-off views of both levels (r07). At the engine the
-sign-off command passes everything but two loads (that run also failed on pending rows and recorded figures, both
-brought up to date since); at the top it passes DRC, LVS, routing, antennas, IR, power, clocks, crossings,
-equivalence, gate simulation, coverage, the bench and mutants (r08).
+levels (frozen at `e56f65e`, with two later changes whose reasons are in the plan), both testbenches with the
+sign-off command's coverage and mutant checks, the four-state reset check, constraints by mode, the kit set-up, the
+committed pin order, and a physical flow that takes both levels from synthesis to GDS with an ECO on the extracted
+wires. At release 1.0 the engine passes every check of the sign-off command, in `make signoff` and in its release
+run, and the top passes all but three: DRC, LVS, routing, antennas, IR, power, clocks, crossings, equivalence, gate
+simulation, coverage, the bench, mutants, levels and the outline goals among them. The AXI4-Lite ready outputs of
+r08 now come from registers (setup at the top +0.486 ns), the engine's loads and slews are clean, and the 41 unread
+AXI4-Lite inputs have no buffer.
 
-Open, each with its figure in `signoff/pending` and its record:
-- Two engine registers drive 316 fF and 306 fF against 300 fF on nets routed round bank 1 (r08).
-- The top's timing repair after routing crashes the detailed router, and repair that keeps the routed wires stops on
-  RSZ-0074, so the top's ECO repairs antennas only (r07). Its routed timing misses the AXI4-Lite ready outputs by
-  0.087 ns and hold at the fast corner by 0.032 ns; three pins are just over the slew limit and five repair buffers
-  over their load limit (r08). The top's `levels` check fails while the engine's run fails.
-- The flow buffers the 41 unread AXI4-Lite inputs, and those buffers drive nothing (r08).
-- Five mutants at the top and four in the engine survive: one needs an engine to hold more than four sectors, which
-  the top's pins cannot force (the engine bench does), one needs 2^18 corrected bits, and the others change only
-  timing or are equivalent in practice.
+Open:
+- Top, hold at the fast corner: -0.024 ns at three AXI4-Lite read-data registers, on paths from `clk` registers to
+  `axi_clk` registers that carry the 0.30 ns hold uncertainty of the clock alignment. Hold repair on the routed top
+  stops on RSZ-0074 in every arrangement tried, and a 0.3 ns margin before routing stopped repair at its buffer limit
+  (r09, r10). It stands in `signoff/pending`.
+- Top, one load: `u_ring/u_ring/u_macro/B_DOUT[13]` drives 66.08 fF against the macro's 64 fF. The ECO sizes drivers
+  but cannot size a macro.
+- Top, record: the figures of `runs/signoff.csv` were from r08, and the release's changes moved them (cell area, power,
+  setup slack, excepted endpoints). They were renewed from the release build after its run.
+- After the release build, the ECO gained two steps for the two misses above: a buffer at the pin of a driver that
+  cannot be sized, and a delay cell in front of each endpoint short of hold, placed by script with `insert_buffer`.
+  On a copy of the release's routed top they put in two buffers and 53 delay cells and routed 107 nets again,
+  and a second round in a session of its own read setup +0.476 ns, hold +0.050 ns and no slew or load miss on the
+  flow's extracted wires. They have not been through a full build and sign-off.
+- Bank 1 of each engine's codeword buffer (slots 4 to 6) was never written in any bench run: an engine takes a
+  codeword only while its syndrome stage is empty, so no engine held more than three sectors. The seven slots are the
+  requirements'.
+- `make signoff` takes about three and a half hours at eight threads, most of it in the top's sign-off run (DRC and mutants).
 
 ## Tools
 
-The project needs the installed sign-off command, `signoff`, which judges every level (`signoff/bchd.toml`,
-`signoff/bchd_engine.toml`); only its SIGNOFF PASS counts as signed off. The build also uses yosys (with read_slang),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with
-OpenROAD's flow scripts in `$FLOW_HOME` for the platform files and the GDS merge. `make model` needs rumur (Debian
-package `rumur`) and runs outside CI.
+| Tool | Used for |
+|---|---|
+| `signoff`, the installed sign-off command | judges both levels (`signoff/bchd_engine.toml`, `signoff/bchd.toml`), and only its SIGNOFF PASS counts as signed off |
+| yosys with read_slang | synthesis |
+| OpenROAD and OpenSTA | floorplan to GDS, views, flat timing |
+| Verilator | the testbenches and the scan shift simulation |
+| Icarus Verilog | the four-state reset check |
+| KLayout | GDS merge and layout pictures |
+| Python 3 | the reference model and its test vectors |
+| IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD flow scripts in `$FLOW_HOME` | cells, SRAMs and platform files |
+| rumur (Debian package `rumur`) | `make model`, outside CI |
 
-## Test
+## Commands
 
-    make test
+| Command | What it does |
+|---|---|
+| `make test` | CI: the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at both levels, coverage, the four-state reset check and its self-test, the engine through global placement, the command's early checks of both levels, and the floorplan check of the placed engine |
+| `make signoff THREADS=8` | rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs the sign-off command on each, then the project's own checks and the scan shift simulation |
+| `make handoff` | collects the hand-off views of both levels under `build/handoff/` (listed in the integration notes) |
+| `make pictures` | draws the final layouts of both levels |
+| `make bench-top BENCH_TOP_RUNS=corrected` | the long run that takes every engine's corrected-bit counter past 2^18 (about 17 minutes), kept off the sign-off runs |
 
-This runs the model's self-checks, the kit test, the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels, the four-state reset check in Icarus and its self-test, the engine through global placement,
-the sign-off command's early checks of both levels, and the floorplan check of the placed engine.
-
-## Sign-off and hand-off
-
-    make signoff
-
-This rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs
-the sign-off command on each, and then the project's own checks: flat timing across the hierarchy in OpenSTA from the
-sign-off runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps
-cross the block's TopMetal1 straps (`check-ir`), the final floorplan (utilization, channels, pins, `check-final-*`),
-the withdrawn-macro check on every final file, and a shift through every scan chain of the final netlists
-(`scan-sim`). Each own check has a `-selftest` target that shows it failing on a broken input. It takes about two and
-a half hours at the default four threads and runs outside CI; in a clone with no lock beside it, the command's lock
-check reads N/A. `make handoff` collects GDS, LEF, Liberty of three corners, netlists, SPEF of three corners and
-the SDC of both levels under `build/handoff/`.
+The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
+runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps (`check-ir`), the final floorplan (utilization, channels, pins and their order,
+`check-final-*`), the placed cells of both levels and the whole block (`check-cells`), the withdrawn macro on every
+final file (`check-withdrawn-final`), and a shift through every scan chain of the final netlists (`scan-sim`). Each has
+a `-selftest` target that shows it failing on a broken input. In a clone with no lock beside it, the command's lock
+check reads N/A.
 
 The stages of the physical flow are floorplan, scan, grid, place (with scan stitching), clock, repair, route, eco and
-final, one database each under `build/<level>/`; a stage reruns when the content of its inputs changes.
+final, one database each under `build/<level>/`. A stage reruns when the content of its inputs changes. The ECO repairs
+timing and design rules on the extracted wires and routes only the nets it changed, in up to two rounds.
+
+## Surviving mutants
+
+| Level | Mutant | Test or reason |
+|---|---|---|
+| top | the ring's middle transport stage is never reset | in the netlist the stage's own next-state logic clears it at the first clock edge inside a reset, because the stages before and after it are reset, and every core reset spans at least one edge. The RTL form of the mutation, which keeps the value through the reset, is caught by a core reset in each of the last cycles before a status record reaches the ring, on every engine (`core_reset` run) |
+| top | bit 18 of a corrected-bit counter stuck at 0 | killed by `make bench-top BENCH_TOP_RUNS=corrected` (17 minutes, so it is not on the sign-off list) |
+| top | engine 3's bank 1 write enable inverted | bank 1 holds slots 4 to 6, and no engine held more than three sectors in any run: an engine takes a codeword only while its syndrome stage is empty and dispatch goes to the engine with less full-path work, so the top's pins cannot fill a fifth slot |
+| top | a ring clock gate's enable stuck at 1 | the gated registers load what they already hold, so only clock power changes |
+| engine | `u_solver.second_enabled` is never reset | it is read only after the readout has passed the point that reloads it, and the reset locator matches no position |
+| engine | `u_output.prefer_solver` is never reset | it is read only when a clean and a solver sector are ready in the same cycle, which cannot happen for the first start after a reset, and that start writes it |
+| engine | the bookkeeping clock gate stays open during reset | the registers have asynchronous resets and reload their own values, so only clock power changes |
+
+The engine's cases were probed with a pin trace on scratch copies of the RTL with each mutation, and the traces
+matched the real RTL's cycle for cycle.
+
+## Repeated code
+
+`duplicates` lists 153 pairs of places in 87 files. Most are the port lists and declarations of a module repeated
+where it is instantiated (testbenches, the four-state check, the top), and the assertion block that each engine unit
+carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
+repeat their message definitions because the language has no include. The RTL has been frozen since before these
+were counted, so they stay.
+
+## Release 1.0
+
+Release 1.0 was cut from the best routed databases of both levels, and is not signed off. Its run is recorded in
+`runs/r10_release_1_0.rst`:
+
+1. `make signoff THREADS=8` from a fresh clone of `ece9678` with an empty build folder built the engine to GDS and
+   signed it off (SIGNOFF PASS), and stopped in the top's repair, whose 0.3 ns hold margin put 3,973 endpoints
+   under repair and hit its buffer limit (RSZ-0060).
+2. `0343f89` set that margin back to 0.1 ns and changed nothing that the engine's build reads. In the same checkout
+   `make final-top`, `make signoff-top`, `make checks`, `make scan-sim` and `make handoff` then ran, the engine's
+   stages seeing no change of content and running again not at all.
+3. `signoff run --release` ran at both levels, each with its own out folder: SIGNOFF PASS for `bchd_engine` and
+   SIGNOFF FAIL for `bchd` (slack, electrical and record, as above).
+
+The release's hand-off views are those of step 2 (`make handoff` passed, with the withdrawn-macro check clean on all 32 files handed off). The commits after `0343f89` change
+the ECO and the top's ECO settings, the records and the documents. The top's record figures in `runs/signoff.csv`
+were renewed from the release build.
