@@ -131,10 +131,20 @@ hold slack is under the ECO's 0.1 ns margin gets a delay cell in front of it, wh
    eco: 107 nets changed by repair are routed again
    eco: before repair, setup 0.476 ns, hold 0.050 ns, 0 slew and load misses from the extracted wires
 
-The last line is the second round's fresh read. An earlier form of the step, with no margin, closed r09's hold misses
-the same way (7 cells, hold +0.009 ns). Neither was checked by the sign-off command, and the flow's extraction read
-the top's fast-corner hold 0.02 ns better than sign-off's in this run, so they close the misses only on the flow's
-figures so far.
+The last line is the second round's fresh read. The final stage was then run on that database, and the sign-off
+command's parasitics, electrical and slack checks on the result:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 44 s
+           fail pending/capacitance/*: nothing fails under the pending row bchd:electrical:capacitance/*: remove the row
+   FAIL  slack        36 of 37 items passed, 45 s
+           fail pending/hold/*: nothing fails under the pending row bchd:slack:hold/*: remove the row
+
+Nothing fails there but the release's pending rows: setup is +0.448 ns, hold +0.055 ns at the fast corner and
++0.147 ns at the slow. No other check of the command ran on this database (no DRC, LVS, antenna, gate simulation or
+IR), so it is evidence for the next build, not a sign-off. An earlier form of the hold step, with no margin, closed
+r09's hold misses the same way on the flow's figures (7 cells, hold +0.009 ns).
 
 =========================  ====================  ====================
 Figure                     r08 (88223f7)         r10

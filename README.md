@@ -10,8 +10,9 @@ with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-por
 
 Release 1.0 is not signed off. The sign-off command passes the engine (SIGNOFF PASS) and fails the top on two
 misses and on its record: one SRAM output drives 66 fF against 64 fF, and hold at the fast corner misses by 0.024 ns at
-three AXI4-Lite read-data registers. The ECO change that addresses both came after the release build and has not been
-through sign-off (see What is closed and what is open).
+three AXI4-Lite read-data registers. An ECO change made after the release build clears both in the command's
+electrical and slack checks on a copy of the release's routed top, but has not been through a full build and
+sign-off (see What is closed and what is open).
 
 ## Targets and results
 
@@ -60,15 +61,16 @@ Open:
   `axi_clk` registers that carry the 0.30 ns hold uncertainty of the clock alignment. Hold repair on the routed top
   stops on RSZ-0074 in every arrangement tried, and a 0.3 ns margin before routing stopped repair at its buffer limit
   (r09, r10). It stands in `signoff/pending`.
-- Top, one load: `u_ring/u_ring/u_macro/B_DOUT[13]` drives 66.08 fF against the macro's 64 fF. The ECO sizes drivers
+- Top, one load: `u_ring/u_ring/u_macro/B_DOUT[13]` drives 66.08 fF against the macro's 64 fF. The release's ECO sizes drivers
   but cannot size a macro.
 - Top, record: the figures of `runs/signoff.csv` were from r08, and the release's changes moved them (cell area, power,
   setup slack, excepted endpoints). They were renewed from the release build after its run.
 - After the release build, the ECO gained two steps for the two misses above: a buffer at the pin of a driver that
   cannot be sized, and a delay cell in front of each endpoint short of hold, placed by script with `insert_buffer`.
-  On a copy of the release's routed top they put in two buffers and 53 delay cells and routed 107 nets again,
-  and a second round in a session of its own read setup +0.476 ns, hold +0.050 ns and no slew or load miss on the
-  flow's extracted wires. They have not been through a full build and sign-off.
+  On a copy of the release's routed top they put in two buffers and 53 delay cells and routed 107 nets again. The
+  sign-off command's electrical and slack checks then found no miss on that database (setup +0.448 ns, hold
+  +0.055 ns at the fast corner), but no other check ran on it, and no full build and sign-off has been made with
+  them.
 - Bank 1 of each engine's codeword buffer (slots 4 to 6) was never written in any bench run: an engine takes a
   codeword only while its syndrome stage is empty, so no engine held more than three sectors. The seven slots are the
   requirements'.
