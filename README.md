@@ -133,7 +133,9 @@ matched the real RTL's cycle for cycle.
 where it is instantiated (testbenches, the four-state check, the top), and the assertion block that each engine unit
 carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
 repeat their message definitions because the language has no include. The RTL has been frozen since before these
-were counted, so they stay.
+were counted, so they stay. In the top bench, the new case for accesses around a core reset repeats ten lines of the
+older case for accesses around resets of either domain (offer, wait and take). They were left apart for release 1.0,
+whose runs used the bench as it is.
 
 ## Release 1.0
 
