@@ -126,9 +126,9 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - serious
      - The chip delivers the clocks within 0.25 ns, which is added to the uncertainty between the clocks in both
        directions and stated in the integration notes.
-     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks), timed at sign-off. In release 1.0 (r10)
-       hold between the clocks misses by 0.024 ns at the fast corner, at three AXI4-Lite read-data registers
-       (``signoff/pending``).
+     - The constraints (0.51 ns setup and 0.30 ns hold between the clocks), timed at sign-off. Release 1.0 (r10)
+       missed hold between the clocks by 0.024 ns at the fast corner. In r11 it passes (+0.055 ns at the fast
+       corner, after the ECO's delay cells).
    * - R16
      - The first synthesis put the engine at 25,639 cells against 17,500, half of it in BM at two cycles an
        iteration, which is far faster than the 532-cycle Chien search that it only has to overlap.

@@ -298,7 +298,8 @@ would cover that, but at 0.3 ns repair before routing found 3,973 endpoints and 
 so the margin stays at 0.1 ns. In the release build these paths passed (+0.026 ns at the slow corner), and three
 paths from ``clk`` to ``axi_clk`` missed by 0.024 ns at the fast corner. Hold repair on the routed top stops on
 RSZ-0074 whenever it splits a net whose stored global route no longer matches (three arrangements were tried in r09),
-so the top's ECO puts a delay cell in front of each endpoint under its 0.1 ns margin by script instead.
+so the top's ECO puts a delay cell in front of each endpoint under its 0.1 ns margin by script instead. In r11 it
+placed 53 of them, and sign-off read the top's hold at +0.055 ns at the fast corner and +0.147 ns at the slow.
 
 RTL freeze
 ----------

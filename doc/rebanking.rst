@@ -23,9 +23,9 @@ issued, so the select costs no cycle. The banks stand face to face at the engine
 down and bank 1 mirrored with its pins up, and the logic at their ports is fenced into the band between them. The
 capture registers then sit at the banks' pins.
 
-In the sign-off run of release 1.0 (r10) the engine's worst setup slack at the slow corner is +0.189 ns, at a clock
-gate's enable. The bank read paths, from the clock of a bank to a capture register, have +0.618 ns (bank 0) and
-+0.592 ns (bank 1). These two figures come from OpenSTA on the sign-off run's database and extracted parasitics with
+In the sign-off runs of release 1.0 (r10) and of the signed-off build (r11) the engine's worst setup slack at the
+slow corner is +0.189 ns, at a clock gate's enable. In r10 the bank read paths, from the clock of a bank to a
+capture register, have +0.618 ns (bank 0) and +0.592 ns (bank 1). These two figures come from OpenSTA on the sign-off run's database and extracted parasitics with
 the functional constraints, since the command reports only the worst path of each group.
 
 Clean-sector latency
@@ -58,5 +58,5 @@ stops there, and a netlist, database, view or GDS that names the macro is delete
 runs it once more on the final netlists, databases and GDS of both levels and on the engine's views, as part of
 ``make signoff``.
 
-In the release run (r10) every final netlist, database, view and GDS of both levels was clean, as were the 32 files
-that ``make handoff`` collected, and ``make kit-test`` passed in CI.
+In the signed-off run (r11) every final netlist, database, view and GDS of both levels was clean, as were the 32
+files that ``make handoff`` collected, and ``make kit-test`` passed in CI.

@@ -6,34 +6,30 @@ distributor, and a reorder buffer releases the sectors in arrival order. Clean s
 one or two errors a closed-form solver, and the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search
 with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-port SRAM macros.
 
-![The block after routing, release 1.0 (r10): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r10_block_final.png)
+![The block after routing (r11): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r11_block_final.png)
 
-Release 1.0 is not signed off. The sign-off command passes the engine (SIGNOFF PASS) and fails the top on two
-misses and on its record: one SRAM output drives 66 fF against 64 fF, and hold at the fast corner misses by 0.024 ns at
-three AXI4-Lite read-data registers. An ECO change made after the release build clears both in the command's
-electrical and slack checks on a copy of the release's routed top, but has not been through a full build and
-sign-off (see What is closed and what is open).
+Both levels are signed off. One `make signoff THREADS=8` from a clean checkout of `c956c56` gave SIGNOFF PASS for
+`bchd_engine` and for `bchd`, and every project check passed. The sign-off command's release run (`--release`) passed
+at both levels on the same build (run r11, `runs/r11_signoff_pass.rst`).
 
 ## Targets and results
 
-Results are from the release 1.0 run (r10). The engine was built and signed off from a clean checkout of `ece9678`,
-and the top was built and signed off in the same checkout at `0343f89`, which changes no input of the engine
-(see Release 1.0 below).
+Results are from run r11, a clean checkout of `c956c56` built and signed off by `make signoff THREADS=8`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency` in the engine's sign-off run |
 | Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload` in the top's sign-off run |
 | All-full-path rate in steady state, x P/8 | at most 150 cycles a sector | 133.5 (P = 8) | top bench `test=full_path` in the top's sign-off run |
-| Setup slack, slow corner | at least 0 | engine +0.189 ns, top +0.486 ns | sign-off |
-| Hold slack, every corner | at least 0 | engine +0.044 ns, top -0.024 ns at the fast corner (3 endpoints), +0.026 ns at the slow | sign-off |
-| Slew, load and fanout | Liberty's limits | engine clean, top one pin at 66.08 fF against 64 fF (`u_ring/u_ring/u_macro/B_DOUT[13]`) | sign-off |
-| Flat setup and hold, slow and fast | at least 0 | setup +0.592 ns (slow), hold +0.026 ns (slow) and -0.024 ns (fast, the same three endpoints) | `check-flat` |
+| Setup slack, slow corner | at least 0 | engine +0.189 ns, top +0.448 ns | sign-off |
+| Hold slack, every corner | at least 0 | engine +0.044 ns (fast), top +0.055 ns (fast) and +0.147 ns (slow) | sign-off |
+| Slew, load and fanout | Liberty's limits | clean at both levels | sign-off |
+| Flat setup and hold, slow and fast | at least 0 | setup +0.592 ns (slow), hold +0.147 ns (slow) and +0.044 ns (fast), in both modes | `check-flat` |
 | Engine utilization | 52% | 52.3% with scan flops before repair, 56.6% placed | `check-final-engine`, sign-off |
 | Channels between engines | at most 40 um | 11.52 um, plain (no cell inside) | `check-final-top` |
 | Engine cells | estimate 17,500 | 15,812 synthesized, 19,271 placed (110%) | sign-off, `check-cells` |
-| Top cells | estimate 12,000 | 7,943 synthesized, 15,269 placed (127%, with 2,831 tie cells and 628 antenna diodes) | sign-off, `check-cells` |
-| Whole block, placed cells | estimate 82,000 | 92,353 (113%), 13 macros | `check-cells` |
+| Top cells | estimate 12,000 | 7,943 synthesized, 15,322 placed (128%, with 2,831 tie cells and 627 antenna diodes) | sign-off, `check-cells` |
+| Whole block, placed cells | estimate 82,000 | 92,406 (113%), 13 macros | `check-cells` |
 | Outline | 2.5:1, frozen at RTL freeze | top 3,991.68 x 1,595.16 um (6,367,368 um2, goal 6,368,000), engine 986.88 x 1,179.36 um (1,163,887 um2, goal 1,164,000) | sign-off `goals` |
 | Static IR drop, sign-off | 1.5% a level | engine 0.244%, top 0.161% | sign-off |
 | Static IR drop from the chip's straps | 1.5% a level, 3% a rail | engine 0.246% (VDD), top 0.166% (VSS), together 0.342% of VDD and 0.240% of VSS | `check-ir` |
@@ -50,30 +46,21 @@ Closed: the specification (`doc/`), the reference model and vectors, the orderin
 levels (frozen at `e56f65e`, with two later changes whose reasons are in the plan), both testbenches with the
 sign-off command's coverage and mutant checks, the four-state reset check, constraints by mode, the kit set-up, the
 committed pin order, and a physical flow that takes both levels from synthesis to GDS with an ECO on the extracted
-wires. At release 1.0 the engine passes every check of the sign-off command, in `make signoff` and in its release
-run, and the top passes all but three: DRC, LVS, routing, antennas, IR, power, clocks, crossings, equivalence, gate
-simulation, coverage, the bench, mutants, levels and the outline goals among them. The AXI4-Lite ready outputs of
-r08 now come from registers (setup at the top +0.486 ns), the engine's loads and slews are clean, and the 41 unread
-AXI4-Lite inputs have no buffer.
+wires. In r11 every check of the sign-off command passes at both levels, in `make signoff` and in the release run,
+and so do the project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts,
+the withdrawn macro, the scan shift). `signoff/pending` is empty.
+
+The top's last misses of release 1.0 (r10), a fast-corner hold miss of 0.024 ns into three AXI4-Lite read-data
+registers and one SRAM output at 66.08 fF against 64 fF, were closed by two ECO steps: a delay cell in front of each
+endpoint under the ECO's 0.1 ns hold margin (53 cells in r11), and a buffer at the pin of a driver that cannot be
+sized (two, one of them at the ring's `B_DOUT[13]`).
 
 Open:
-- Top, hold at the fast corner: -0.024 ns at three AXI4-Lite read-data registers, on paths from `clk` registers to
-  `axi_clk` registers that carry the 0.30 ns hold uncertainty of the clock alignment. Hold repair on the routed top
-  stops on RSZ-0074 in every arrangement tried, and a 0.3 ns margin before routing stopped repair at its buffer limit
-  (r09, r10). It stands in `signoff/pending`.
-- Top, one load: `u_ring/u_ring/u_macro/B_DOUT[13]` drives 66.08 fF against the macro's 64 fF. The release's ECO sizes drivers
-  but cannot size a macro.
-- Top, record: the figures of `runs/signoff.csv` were from r08, and the release's changes moved them (cell area, power,
-  setup slack, excepted endpoints). They were renewed from the release build after its run.
-- After the release build, the ECO gained two steps for the two misses above: a buffer at the pin of a driver that
-  cannot be sized, and a delay cell in front of each endpoint short of hold, placed by script with `insert_buffer`.
-  On a copy of the release's routed top they put in two buffers and 53 delay cells and routed 107 nets again. The
-  sign-off command's electrical and slack checks then found no miss on that database (setup +0.448 ns, hold
-  +0.055 ns at the fast corner), but no other check ran on it, and no full build and sign-off has been made with
-  them.
 - Bank 1 of each engine's codeword buffer (slots 4 to 6) was never written in any bench run: an engine takes a
   codeword only while its syndrome stage is empty, so no engine held more than three sectors. The seven slots are the
   requirements'.
+- The top's antennas were not checked with the stricter copy of the kit's antenna deck, only with the sign-off
+  command's antenna check and the kit's DRC deck, both clean.
 - `make signoff` takes about three and a half hours at eight threads, most of it in the top's sign-off run (DRC and mutants).
 
 ## Tools
@@ -134,23 +121,20 @@ where it is instantiated (testbenches, the four-state check, the top), and the a
 carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
 repeat their message definitions because the language has no include. The RTL has been frozen since before these
 were counted, so they stay. In the top bench, the new case for accesses around a core reset repeats ten lines of the
-older case for accesses around resets of either domain (offer, wait and take). They were left apart for release 1.0,
-whose runs used the bench as it is.
+older case for accesses around resets of either domain (offer, wait and take). They were left apart, since the release and sign-off runs
+used the bench as it is.
 
-## Release 1.0
+## The signed-off build
 
-Release 1.0 was cut from the best routed databases of both levels, and is not signed off. Its run is recorded in
-`runs/r10_release_1_0.rst`:
+The signed-off build is run r11 (`runs/r11_signoff_pass.rst`):
 
-1. `make signoff THREADS=8` from a fresh clone of `ece9678` with an empty build folder built the engine to GDS and
-   signed it off (SIGNOFF PASS), and stopped in the top's repair, whose 0.3 ns hold margin put 3,973 endpoints
-   under repair and hit its buffer limit (RSZ-0060).
-2. `0343f89` set that margin back to 0.1 ns and changed nothing that the engine's build reads. In the same checkout
-   `make final-top`, `make signoff-top`, `make checks`, `make scan-sim` and `make handoff` then ran, the engine's
-   stages seeing no change of content and running again not at all.
-3. `signoff run --release` ran at both levels, each with its own out folder: SIGNOFF PASS for `bchd_engine` and
-   SIGNOFF FAIL for `bchd` (slack, electrical and record, as above).
+1. `make signoff THREADS=8` from a fresh clone of `c956c56` with an empty build folder built the engine to GDS and
+   its views, signed it off, built the top on those views, signed it off, and ran the project's checks and the scan
+   shift simulation. Every step passed, in 202 minutes.
+2. `signoff run --release` ran at both levels on the same build, each with its own out folder, while the build went
+   on: SIGNOFF PASS for `bchd_engine` and for `bchd`.
+3. `make handoff` then collected the hand-off views, 32 files, with the withdrawn-macro check clean on each.
+4. The figures of `runs/signoff.csv` were renewed from this build with `signoff run --record`.
 
-The release's hand-off views are those of step 2 (`make handoff` passed, with the withdrawn-macro check clean on all 32 files handed off). The commits after `0343f89` change
-the ECO and the top's ECO settings, the records and the documents. The top's record figures in `runs/signoff.csv`
-were renewed from the release build.
+Release 1.0 (r10, `runs/r10_release_1_0.rst`) came before it and was not signed off: the top failed on a fast-corner
+hold miss of 0.024 ns and one SRAM output load, which the ECO's two later steps closed in r11.
