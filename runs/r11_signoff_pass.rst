@@ -104,8 +104,10 @@ Block placed cells         92,353                92,406
 Top power                  64.23 mW              64.23 mW
 =========================  ====================  ====================
 
-Not run in this record: the long ``corrected`` bench run (``make bench-top BENCH_TOP_RUNS=corrected``), and the
-stricter antenna deck of the kit's notes on the top's GDS. The top's mutants left the same three survivors as in r10
+After the build, the top's merged GDS (engines included) was run through a copy of the kit's antenna deck edited so
+that only a diode on the net protects a gate, at four threads. It took 16 minutes and reported no violation.
+
+Not run in this record: the long ``corrected`` bench run (``make bench-top BENCH_TOP_RUNS=corrected``). The top's mutants left the same three survivors as in r10
 (see the README).
 
 .. image:: img/r11_engine_final.png

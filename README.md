@@ -48,7 +48,9 @@ sign-off command's coverage and mutant checks, the four-state reset check, const
 committed pin order, and a physical flow that takes both levels from synthesis to GDS with an ECO on the extracted
 wires. In r11 every check of the sign-off command passes at both levels, in `make signoff` and in the release run,
 and so do the project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts,
-the withdrawn macro, the scan shift). `signoff/pending` is empty.
+the withdrawn macro, the scan shift). `signoff/pending` is empty. The top's merged GDS of r11, engines included,
+was also run once by hand through a stricter copy of the kit's antenna deck, which credits only a diode on the net,
+and it reported no violation. That copy is made from the kit's deck at run time and is not part of `make signoff`.
 
 The top's last misses of release 1.0 (r10), a fast-corner hold miss of 0.024 ns into three AXI4-Lite read-data
 registers and one SRAM output at 66.08 fF against 64 fF, were closed by two ECO steps: a delay cell in front of each
@@ -59,8 +61,6 @@ Open:
 - Bank 1 of each engine's codeword buffer (slots 4 to 6) was never written in any bench run: an engine takes a
   codeword only while its syndrome stage is empty, so no engine held more than three sectors. The seven slots are the
   requirements'.
-- The top's antennas were not checked with the stricter copy of the kit's antenna deck, only with the sign-off
-  command's antenna check and the kit's DRC deck, both clean.
 - `make signoff` takes about three and a half hours at eight threads, most of it in the top's sign-off run (DRC and mutants).
 
 ## Tools
