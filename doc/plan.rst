@@ -238,6 +238,36 @@ supply net of the block is one piece without TopMetal2, which belongs to the chi
 where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch stated in the integration notes.
 The 3% static drop per rail is split evenly, 1.5% to each level, since the drops add.
 
+Clock tree
+----------
+
+Each level builds its tree from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells with an
+``sg13g2_buf_16`` at the root. The kit's Liberty sets a default fanout limit of 8, and it binds clock nets too. Leaf
+buffers therefore take at most six registers, which leaves room for two more loads on a leaf net, and any tree buffer
+that drives more than eight loads is copied, with the loads split between the copies. In r06 sign-off found two
+clock buffers driving 16 loads. The tree builder places its buffers at most 100 um apart, a spacing set by experience in the layout
+runs rather than derived.
+
+The SRAMs, and at the top the engines, are taken off the tree while it is built and hung on it afterwards, each on an
+``sg13g2_buf_8`` beside its clock pins. For an SRAM we look for tree nets with room for one more load within 300 um
+of its pins, and double that distance up to 2.4 mm until one is found. The 300 um is set by experience and covers
+about three of the tree's buffer spacings. The candidates are ranked by their arrival plus 0.15 ns for the SRAM's
+buffer, which is that buffer's delay at the slow corner into a light load with an input slew of 0.1 to 0.17 ns (0.13
+to 0.16 ns in the Liberty). The best six are then each timed, so the figure only has to put the right net among them.
+
+Arrivals are adjusted in steps of one ``sg13g2_buf_2``, which adds about 0.1 ns at the slow corner when it drives the
+next buffer (0.08 to 0.13 ns in the Liberty for input slews of 19 to 97 ps). A macro is padded, and a root is
+delayed, while it is more than half a step early, so no such arrival ends more than 0.05 ns early. In r04 the
+engine's banks ended within 0.05 ns of their registers' mean.
+
+At the top an engine's clock pin must lead the top's registers by the engine's own mean register arrival, taken from
+its slow timing view. No tree net near an engine was that early, so each engine is fed by a trunk of its own from the
+clock pin, with an ``sg13g2_buf_16`` every 600 um (r05). With the 0.223 fF/um of long routed nets (see the repair
+limits below), a 600 um segment and the next buffer's input load each trunk buffer with about 150 fF, a small part of
+its 4.8 pF limit, so the slew stays short along the trunk and each buffer adds about 0.13 to 0.17 ns. The step
+itself was set when the trunk was introduced and has not been tuned since. ``axi_clk`` gets the same root delay
+steps until its registers' mean arrival meets that of ``clk``.
+
 Budgets
 -------
 
@@ -274,6 +304,10 @@ the band to the Chien unit reached 316 fF and 306 fF, and with the limit they we
 A net that still has to go round a macro is found only on the extracted wires. The ECO then gives its driver the
 strongest cell of its kind up to drive 8. In r09 that was a buffer at bank 0's read address in the engine, which
 drove 205 fF of routed wire round bank 1 from 330 um away, with a slew of 0.805 ns against the bank's 0.595 ns.
+We stop at drive 8 because a larger cell would load the net before it more heavily. A driver that cannot be sized,
+such as a macro's output, gets an ``sg13g2_buf_4`` at its pin instead, if its path has at least 0.5 ns of setup slack
+to pay for the buffer. That room is set by experience in the layout runs. The ECO buffers no net for its length alone,
+because the extracted wires already show which nets break a limit.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -300,6 +334,12 @@ paths from ``clk`` to ``axi_clk`` missed by 0.024 ns at the fast corner. Hold re
 RSZ-0074 whenever it splits a net whose stored global route no longer matches (three arrangements were tried in r09),
 so the top's ECO puts a delay cell in front of each endpoint under its 0.1 ns margin by script instead. In r11 it
 placed 53 of them, and sign-off read the top's hold at +0.055 ns at the fast corner and +0.147 ns at the slow.
+
+The ECO's hold margin is 0.1 ns at both levels, the same as the top's margin before routing. At the engine it bounds
+the resizer's own hold repair, and at the top it selects the endpoints that get a delay cell. The margin is set by
+experience in the layout runs. A delay cell (``sg13g2_dlygate4sd1_1``) adds about 0.2 ns at the slow corner into a
+light load (0.18 to 0.25 ns in the Liberty), and it goes only where the endpoint has at least 1 ns of setup slack,
+which covers the cell and the rerouting of its nets several times over.
 
 RTL freeze
 ----------

@@ -30,10 +30,10 @@ pnr_inputs_floorplan = flow/$(1)/floorplan.tcl constraints/$(1)/pin_order.txt $(
 pnr_inputs_scan = flow/lib/scan.tcl
 pnr_inputs_grid = flow/$(1)/grid.tcl
 pnr_inputs_place = flow/lib/place.tcl flow/lib/stitch.tcl $(PNR_SDC_$(1))
-pnr_inputs_clock = flow/lib/clock.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
+pnr_inputs_clock = flow/lib/clock.tcl flow/$(1)/clock.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_repair = flow/lib/repair.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_route = flow/lib/route.tcl flow/lib/routing.tcl $(wildcard flow/lib/partition_antennas.tcl) $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
-pnr_inputs_eco = flow/lib/eco.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
+pnr_inputs_eco = flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 pnr_inputs_final = flow/lib/final.tcl flow/lib/routing.tcl $(PNR_SDC_$(1)) $(PNR_VIEWS_$(1))
 
 PNR_NETLIST_bchd_engine := $(ENGINE_NETLIST)

@@ -47,14 +47,6 @@ set place_density 0.6
 set timing_driven 1
 set routability_driven 0
 
-# Clock tree. The engines' clock pins go on the tree earlier by their own registers'
-# mean arrival, and axi_clk is balanced to clk.
-set clock_cluster_size 6
-set main_clock clk
-set balanced_clocks {axi_clk}
-set clock_buffer_distance 100
-set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine_views/bchd_engine_slow.latency]]]
-
 # Repair. The slew and load margins leave room for the extracted wires, which
 # the placement and global-route estimates understate: the engines' data inputs
 # were driven with loads up to 361 fF against 300 fF.
@@ -63,17 +55,11 @@ set macro_clock_latency [dict create bchd_engine [string trim [read_text $engine
 # (the plan derives the length from the weakest driver's 300 fF limit).
 set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
-set eco_hold_margin 0.1
 
 # Timing is met before detailed routing, with margins taken from the difference between
-# the global-route estimate and the extracted wires (derived in the plan). Hold repair
-# on the routed top stops on RSZ-0074, and a 0.3 ns hold margin before routing stopped
-# at repair's buffer limit (RSZ-0060, 3,973 endpoints, r10), so the ECO puts a delay
-# cell in front of each hold miss by script instead.
+# the global-route estimate and the extracted wires (derived in the plan)
 set setup_margin 0.15
 set hold_margin 0.1
-set eco_hold_repair 0
-set eco_hold_delays 1
 
 # Views
 set view_sdc constraints/bchd/flow.sdc

@@ -51,13 +51,6 @@ set place_density 0.56
 set timing_driven 1
 set routability_driven 1
 
-# Clock tree
-set clock_cluster_size 6
-set main_clock clk
-set balanced_clocks {}
-set clock_buffer_distance 100
-set macro_clock_latency {}
-
 # Repair. The slew and load margins leave room for the extracted wires, which
 # the placement and global-route estimates understate: a bank's data inputs ended
 # 6% over their slew limit and a register's load 10% over its limit.
@@ -68,7 +61,6 @@ set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 700}
 set held_inputs {test_mode}
 set setup_margin 0.05
 set hold_margin 0.05
-set eco_hold_margin 0.1
 
 # Views
 set view_sdc constraints/bchd_engine/flow.sdc

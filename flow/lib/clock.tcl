@@ -1,4 +1,9 @@
-# Clock tree, shared by both levels
+# Clock tree, shared by both levels and run from each level's own clock script
+
+# Trial overrides are applied again, since the level's clock settings came after them
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  eval $::env(FLOW_OVERRIDES)
+}
 
 read_sdc $sdc
 source [platform_file "" setRC.tcl]
@@ -6,13 +11,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set pad_buffer sg13g2_buf_2
-set pad_step 0.1
-set macro_buffer sg13g2_buf_8
-set macro_buffer_delay 0.15
-set macro_clock_reach 300.0
-set trunk_buffer sg13g2_buf_16
-set trunk_step 600.0
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -197,14 +195,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [dict size $detached] macros and partitions taken off the tree"
 
-# The kit's fanout limit of 8 binds the tree too. Leaves take six sinks, leaving room
-# for a macro's two clock pins.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-limit_clock_fanout 8
+limit_clock_fanout $clock_fanout_limit
 estimate_parasitics -placement
 report_arrivals_by_unit
 report_arrivals $main_clock "after the tree"
@@ -296,7 +292,7 @@ dict for {inst_name item} $hooked {
   while {[llength $candidates] == 0 && $reach <= 8 * $macro_clock_reach} {
     foreach tree_buffer [tree_buffers [$block findNet $original]] {
       set tree_net [[$tree_buffer findITerm X] getNet]
-      if {[llength [$tree_net getITerms]] > 8} {
+      if {[llength [$tree_net getITerms]] > $clock_fanout_limit} {
         continue
       }
       lassign [$tree_buffer getLocation] x y
@@ -341,7 +337,7 @@ global_connect
 estimate_parasitics -placement
 
 repair_clock_nets
-limit_clock_fanout 8
+limit_clock_fanout $clock_fanout_limit
 join_regions
 detailed_placement
 global_connect

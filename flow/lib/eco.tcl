@@ -1,5 +1,11 @@
-# ECO on the routed database, shared by both levels: timing repair from the extracted
-# wires, which routes again only the nets that repair changed, and antenna repair
+# ECO on the routed database, shared by both levels and run from each level's own ECO
+# script: timing repair from the extracted wires, which routes again only the nets that
+# repair changed, and antenna repair
+
+# Trial overrides are applied again, since the level's ECO settings came after them
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  eval $::env(FLOW_OVERRIDES)
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -11,15 +17,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 define_process_corner -ext_model_index 0 X
-if {![info exists eco_timing_repair]} {
-  set eco_timing_repair 1
-}
-if {![info exists eco_hold_repair]} {
-  set eco_hold_repair 1
-}
-if {![info exists eco_hold_delays]} {
-  set eco_hold_delays 0
-}
 
 # A second round, in a session of its own, judges and repairs what the first round's
 # routing changed. Extraction in the session that routed differs from a fresh read of
@@ -39,7 +36,8 @@ proc report_extracted {label} {
 }
 
 # Drivers of nets that break a slew or load limit on the extracted wires get the
-# strongest cell of their kind up to drive 8, which keeps their own input load small.
+# strongest cell of their kind up to the ECO's drive limit, which keeps their own input
+# load small.
 # Repair judges a net that it changes by a straight-line estimate, which misses the
 # detour round a macro, so it kept a buffer at bank 0's read address that drove 205 fF
 # of routed wire (r09).
@@ -70,7 +68,7 @@ proc upsize_violating_drivers {} {
     }
     set best $master
     foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] {get_name $lib_cell}]] {
-      if {[regexp "^${family}_(\[0-9\]+)\$" $cell -> size] && $size > $strength && $size <= 8} {
+      if {[regexp "^${family}_(\[0-9\]+)\$" $cell -> size] && $size > $strength && $size <= $::eco_max_drive} {
         set best $cell
         set strength $size
       }
@@ -189,7 +187,7 @@ if {$misses && $eco_timing_repair} {
   global_route -start_incremental
   set ::unsized_drivers {}
   upsize_violating_drivers
-  buffer_unsized_drivers sg13g2_buf_4 0.5
+  buffer_unsized_drivers $eco_load_buffer $eco_load_buffer_room
   est::set_parasitics_src placement
 
   # Hold buffers at the SRAMs' inputs broke their transition limits (0.38 ns at the
@@ -198,11 +196,9 @@ if {$misses && $eco_timing_repair} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
   }
   if {$hold_slack < $eco_hold_margin && $eco_hold_delays} {
-    insert_hold_delays sg13g2_dlygate4sd1_1 $eco_hold_margin 1.0
+    insert_hold_delays $eco_hold_delay_cell $eco_hold_margin $eco_hold_delay_room
   }
-  # Routed nets longer than the resizer's default limit (about 1.4 mm) pass their slew
-  # and load limits from the extracted wires, and need no buffers
-  repair_electrical -max_wire_length 10000
+  repair_electrical -max_wire_length $eco_max_wire_length
   repair_timing -setup -setup_margin $setup_margin
 
   # Only new and resized cells move
