@@ -352,11 +352,22 @@ module engine_tb;
   logic [3:0] held_stat_error_count;
   bit free_without_slot;
   bit started_since_release;
+  int first_word_since_release;
   int free_rise_since_release;
   int dec_held_cycles;
   int stat_held_cycles;
   int stall_cycles;
   longint max_edges;
+
+  // Buffer slots taken and bank 1 reads, seen inside the engine
+  bit slots_required;
+  bit [6:0] slots_seen;
+  bit [6:0] slots_seen_since_reset;
+  bit [6:0] slots_seen_window;
+  int bank1_chien_words;
+  int bank1_stream_words;
+  int bank1_both_cycles;
+  int bank1_shared_words;
 
   task automatic initialize_monitor();
     errors = 0;
@@ -369,7 +380,16 @@ module engine_tb;
     hold_stat = 1'b0;
     free_without_slot = 1'b0;
     started_since_release = 1'b1;
+    first_word_since_release = -1;
     free_rise_since_release = 0;
+    slots_required = 1'b0;
+    slots_seen = '0;
+    slots_seen_since_reset = '0;
+    slots_seen_window = '0;
+    bank1_chien_words = 0;
+    bank1_stream_words = 0;
+    bank1_both_cycles = 0;
+    bank1_shared_words = 0;
     dec_held_cycles = 0;
     stat_held_cycles = 0;
     stall_cycles = 0;
@@ -431,8 +451,9 @@ module engine_tb;
     if (int'(dec_index) != slot_words[slot])
       fail($sformatf("slot %0d: dec_index %0d, expected %0d", slot, dec_index, slot_words[slot]));
     else if (!pool_uncorrectable[record] && dec_data !== pool_expect[record][slot_words[slot]])
-      fail($sformatf("slot %0d record %0d word %0d: dec_data %08x, expected %08x", slot, record,
-                     slot_words[slot], dec_data, pool_expect[record][slot_words[slot]]));
+      fail($sformatf("slot %0d (buffer slot %0d) record %0d word %0d: dec_data %08x, expected %08x", slot,
+                     dut.u_output.output_buffer_slot, record, slot_words[slot], dec_data,
+                     pool_expect[record][slot_words[slot]]));
     if (slot_words[slot] == 0) begin
       sequence_out_edge[slot_sequence[slot]] = edges;
       if (slot_received[slot] && sequence_idle_start[slot_sequence[slot]]) begin
@@ -566,6 +587,7 @@ module engine_tb;
             abandon("bench error: codeword started while cw_free was low");
           if (reset_sampled && !started_since_release) begin
             started_since_release = 1'b1;
+            first_word_since_release = edges_since_release;
             $display("first codeword after reset: word 0 at edge %0d after release, cw_free first high at edge %0d",
                      edges_since_release, free_rise_since_release);
           end
@@ -658,6 +680,43 @@ module engine_tb;
     end
   end
 
+  // Buffer slots and bank 1 reads, watched inside the engine
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slots_seen_since_reset = '0;
+    end else begin
+      if (dut.u_buffer.allocate) begin
+        if (dut.u_buffer.allocate_slot > 3'd6) begin
+          fail($sformatf("buffer slot %0d allocated, only 0 to 6 exist", dut.u_buffer.allocate_slot));
+        end else begin
+          slots_seen[dut.u_buffer.allocate_slot] = 1'b1;
+          slots_seen_since_reset[dut.u_buffer.allocate_slot] = 1'b1;
+          slots_seen_window[dut.u_buffer.allocate_slot] = 1'b1;
+        end
+      end
+
+      // Bank 1 reads of each stream, and the Chien search and the other stream on bank 1 together
+      if (dut.u_buffer.chien_read && dut.u_buffer.chien_slot[2])
+        bank1_chien_words++;
+      if (dut.u_buffer.stream_grant && dut.u_buffer.stream_slot[2]) begin
+        bank1_stream_words++;
+        if (dut.u_chien.busy && dut.u_chien.read_slot[2])
+          bank1_shared_words++;
+      end
+      if (dut.u_buffer.chien_read && dut.u_buffer.chien_slot[2] && dut.u_buffer.stream_read
+          && dut.u_buffer.stream_slot[2])
+        bank1_both_cycles++;
+    end
+  end
+
+  function automatic string slot_list(input bit [6:0] mask);
+    string text = "";
+    for (int s = 0; s < 7; s++)
+      if (mask[s])
+        text = {text, $sformatf(" %0d", s)};
+    return (text == "") ? " none" : text;
+  endfunction
+
   // Distributor
   function automatic int free_slot();
     int choices[$];
@@ -679,16 +738,17 @@ module engine_tb;
   endtask
 
   // Waits for a reorder slot and for cw_free, then sends the codeword, with gaps in gap_percent of the cycles and
-  // a pause of pause_cycles before word pause_word
+  // a pause of pause_cycles before word pause_word. With skip_free the codeword starts without sampling cw_free, as
+  // the top may do with the first codeword after a reset.
   task automatic send(input int record, input int gap_percent = 0, input int slot_wish = -1, input int pause_word = -1,
-                      input int pause_cycles = 0);
+                      input int pause_cycles = 0, input bit skip_free = 1'b0);
     int epoch = reset_epoch;
     int slot = -1;
     int waited = 0;
     forever begin
       if (reset_epoch != epoch)
         return;
-      if (rst_n && cw_free && !sending) begin
+      if (rst_n && (cw_free || skip_free) && !sending) begin
         slot = (slot_wish >= 0 && !slot_busy[slot_wish]) ? slot_wish : free_slot();
         if (slot >= 0)
           break;
@@ -1207,6 +1267,206 @@ module engine_tb;
     $display("S1 zero cases: 3, 3, 6 and 12 errors");
   endtask
 
+  // A clean record not sent before in this run, so that a word read from the wrong slot or bank never matches
+  function automatic int fresh_clean(inout int used[$]);
+    int choices[$];
+    int record;
+    for (int i = 0; i < set_records[SET_CLEAN]; i++)
+      if (!listed(used, set_record(SET_CLEAN, i)))
+        choices.push_back(set_record(SET_CLEAN, i));
+    if (choices.size() == 0)
+      abandon("no clean record left that this run has not sent");
+    record = choices[$urandom_range(choices.size() - 1)];
+    used.push_back(record);
+    return record;
+  endfunction
+
+  // Sends seven codewords back to back with dec_ready held low, and stat_ready too if asked, then checks that every
+  // buffer slot was taken and that cw_free stays low. After a reset the first codeword goes at the fourth rising
+  // edge after rst_n rises, without sampling cw_free.
+  task automatic fill_buffer(input int records[$], input bit hold_stat, input bit after_reset = 1'b0);
+    if (records.size() != 7)
+      abandon($sformatf("a buffer fill needs 7 records, got %0d", records.size()));
+    dec_hold_low = 1'b1;
+    stat_hold_low = hold_stat;
+    slots_seen_window = '0;
+    if (after_reset) begin
+      cycles(3);
+      if (!cw_free)
+        fail("cw_free low at the fourth rising edge after rst_n rose");
+      send(records.pop_front(), 0, -1, -1, 0, 1'b1);
+      if (first_word_since_release != 4)
+        fail($sformatf("first word after reset sampled at edge %0d after release, 4 intended",
+                       first_word_since_release));
+    end
+    send_list(records);
+    cycles(4);
+    if (slots_seen_window != 7'h7f)
+      fail($sformatf("buffer fill took slots%s, all seven expected", slot_list(slots_seen_window)));
+    if (cw_slots_free != 0)
+      fail($sformatf("cw_slots_free %0d with seven sectors held", cw_slots_free));
+    for (int i = 0; i < 200; i++) begin
+      if (cw_free) begin
+        fail("cw_free high with all seven buffer slots held");
+        break;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic release_readies(input int dec_percent = 100, input int stat_percent = 100);
+    dec_ready_percent = dec_percent;
+    stat_ready_percent = stat_percent;
+    dec_hold_low = 1'b0;
+    stat_hold_low = 1'b0;
+  endtask
+
+  // Every buffer slot held by sectors that cannot leave, then drained
+  task automatic test_bank1_fill();
+    int used[$];
+    int records[$];
+    slots_required = 1'b1;
+
+    // Clean sectors only, and an eighth codeword that waits for the first slot to free
+    for (int i = 0; i < 7; i++)
+      records.push_back(fresh_clean(used));
+    fill_buffer(records, 1'b1);
+    fork
+      send(fresh_clean(used), 0);
+      begin
+        cycles(10);
+        release_readies();
+      end
+    join
+    wait_idle();
+
+    // Every path, the full-path sector in slot 4, drained with random readies
+    records = {fresh_clean(used), fresh_clean(used), fresh_clean(used), fresh_clean(used), random_record(SET_FULL),
+               random_record(SET_SOLVER), random_record(SET_MALFORMED)};
+    fill_buffer(records, 1'b1);
+    release_readies(50, 40);
+    wait_idle();
+
+    // Status records taken as they come, words held
+    records.delete();
+    for (int i = 0; i < 7; i++)
+      records.push_back(fresh_clean(used));
+    fill_buffer(records, 1'b0);
+    release_readies(70, 100);
+    wait_idle();
+    release_readies();
+  endtask
+
+  // Buffer fill around a full-path sector in slot 4 or 5, whose Chien search reads bank 1 while the bypass and
+  // solver stream reads a solver sector from bank 1 as well
+  task automatic test_bank1_streams();
+    int used[$];
+    slots_required = 1'b1;
+    for (int episode = 0; episode < 4; episode++) begin
+      int records[$];
+      int full_slot = 4 + episode % 2;
+      int both_before;
+      int shared_before;
+      int stream_before;
+      int waited = 0;
+      wait_idle();
+      both_before = bank1_both_cycles;
+      shared_before = bank1_shared_words;
+      stream_before = bank1_stream_words;
+      for (int i = 0; i < 4; i++)
+        records.push_back(fresh_clean(used));
+      if (full_slot == 4)
+        records = {records, random_record(SET_FULL), random_record(SET_SOLVER), fresh_clean(used)};
+      else
+        records = {records, fresh_clean(used), random_record(SET_FULL), random_record(SET_SOLVER)};
+      fill_buffer(records, 1'b1);
+
+      // The Chien search starts and stalls on its first word
+      while (!dut.u_chien.busy) begin
+        waited++;
+        if (waited > 2000)
+          abandon($sformatf("episode %0d: no Chien search 2000 cycles after the buffer filled", episode));
+        @(negedge clk);
+      end
+      if (int'(dut.u_chien.read_slot) != full_slot)
+        fail($sformatf("episode %0d: Chien search on buffer slot %0d, slot %0d expected", episode,
+                       dut.u_chien.read_slot, full_slot));
+      cycles(20);
+      if (episode < 2)
+        release_readies();
+      else
+        release_readies(75, 60);
+      wait_idle();
+      release_readies();
+
+      $display("episode %0d: Chien search in slot %0d, %0d stream words from bank 1 during it, %0d cycles with both",
+               episode, full_slot, bank1_shared_words - shared_before, bank1_both_cycles - both_before);
+      if (bank1_both_cycles == both_before)
+        fail($sformatf("episode %0d: no cycle with the Chien search and the other stream both reading bank 1",
+                       episode));
+      if (bank1_shared_words == shared_before)
+        fail($sformatf("episode %0d: no bank 1 stream word while the Chien search held slot %0d", episode,
+                       full_slot));
+      if (bank1_stream_words - stream_before < 2 * DATA_WORDS - 2)
+        fail($sformatf("episode %0d: %0d stream words from bank 1, at least %0d expected", episode,
+                       bank1_stream_words - stream_before, 2 * DATA_WORDS - 2));
+    end
+  endtask
+
+  // Resets while bank 1 holds sectors, each followed by a codeword at the earliest edge the top may send it and by a
+  // buffer fill with sectors the engine has not held before
+  task automatic test_bank1_reset();
+    int used[$];
+    int records[$];
+    int both_before;
+    int waited = 0;
+    slots_required = 1'b1;
+
+    // All seven slots held
+    for (int i = 0; i < 7; i++)
+      records.push_back(fresh_clean(used));
+    fill_buffer(records, 1'b1);
+    apply_reset(2);
+    records.delete();
+    for (int i = 0; i < 7; i++)
+      records.push_back(fresh_clean(used));
+    fill_buffer(records, 1'b1, 1'b1);
+    if (slots_seen_since_reset != 7'h7f)
+      fail($sformatf("after the reset only slots%s were allocated", slot_list(slots_seen_since_reset)));
+    release_readies();
+    wait_idle();
+
+    // Both streams on bank 1
+    records = {fresh_clean(used), fresh_clean(used), fresh_clean(used), fresh_clean(used), random_record(SET_FULL),
+               random_record(SET_SOLVER), fresh_clean(used)};
+    fill_buffer(records, 1'b1);
+    while (!dut.u_chien.busy)
+      @(negedge clk);
+    cycles(20);
+    both_before = bank1_both_cycles;
+    release_readies();
+    while (bank1_both_cycles < both_before + 4) begin
+      waited++;
+      if (waited > 3000)
+        abandon("no cycle with both streams on bank 1 before the reset");
+      @(negedge clk);
+    end
+    apply_reset(1);
+    records.delete();
+    for (int i = 0; i < 7; i++)
+      records.push_back(fresh_clean(used));
+    fill_buffer(records, 1'b1, 1'b1);
+    if (slots_seen_since_reset != 7'h7f)
+      fail($sformatf("after the reset only slots%s were allocated", slot_list(slots_seen_since_reset)));
+    release_readies();
+    wait_idle();
+
+    // Mixed traffic afterwards
+    send_list({random_record(SET_FULL), random_record(SET_CLEAN), random_record(SET_SOLVER),
+               random_record(SET_MALFORMED), random_record(SET_UNCORRECTABLE)});
+    wait_idle();
+  endtask
+
   // Run
   initial begin
     string test;
@@ -1220,6 +1480,10 @@ module engine_tb;
       test = "vectors";
     if (!$value$plusargs("set=%s", set_name))
       set_name = "clean";
+
+    // Any run can be held to all seven slots, which shows the slot check failing on a run that stops short
+    if ($test$plusargs("all_slots"))
+      slots_required = 1'b1;
     for (int s = 0; s < SETS; s++)
       load_set(s);
     drive_idle();
@@ -1252,6 +1516,9 @@ module engine_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "parity": test_parity();
+      "bank1_fill": test_bank1_fill();
+      "bank1_streams": test_bank1_streams();
+      "bank1_reset": test_bank1_reset();
       default: abandon({"unknown test ", test});
     endcase
 
@@ -1260,6 +1527,11 @@ module engine_tb;
              words_taken, records_taken, edges);
     $display("dec_ held %0d cycles, stat_ held %0d cycles, cw_slots_free down to %0d, cw_full_queued up to %0d",
              dec_held_cycles, stat_held_cycles, min_slots_free, max_full_queued);
+    $display("slots allocated:%s", slot_list(slots_seen));
+    $display("words read from bank 1: %0d (Chien search %0d, bypass and solver stream %0d)",
+             bank1_chien_words + bank1_stream_words, bank1_chien_words, bank1_stream_words);
+    if (slots_required && slots_seen != 7'h7f)
+      fail($sformatf("buffer slots never allocated:%s", slot_list(~slots_seen)));
     if (errors > 0) begin
       $display("BENCH FAIL with %0d errors", errors);
     end else begin
