@@ -23,8 +23,7 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=latency", "+test=vectors +set=clean", "+test=vectors +set=solver", "+test=vectors +set=full",
                  "+test=vectors +set=uncorrectable", "+test=vectors +set=malformed", "+test=saturate", "+test=mixed",
-                 "+test=backpressure", "+test=reset", "+test=parity", "+test=bank1_fill", "+test=bank1_streams",
-                 "+test=bank1_reset"]
+                 "+test=backpressure", "+test=reset", "+test=parity", "+test=bank1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bch.py",

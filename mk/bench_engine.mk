@@ -10,7 +10,8 @@ VERILATOR ?= verilator
 # Files and runs come from the engine's design description, as for the sign-off command
 bench_engine_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join($(2)))' $(1) 2>/dev/null)
 BENCH_ENGINE_RTL ?= $(call bench_engine_field,$(BENCH_ENGINE_DESIGN),json.load(open(sys.argv[1]))["files"])
-BENCH_ENGINE_TB := tb/engine_tb.sv
+# The buffer monitor is bound in here only, since the sign-off command's bench sees the engine at its pins
+BENCH_ENGINE_TB := tb/engine_tb.sv tb/buffer_monitor.sv
 
 # A run is named like its plusargs, without the plus signs and joined by commas (test=vectors,set=clean)
 BENCH_ENGINE_RUNS ?= $(call bench_engine_field,$(BENCH_ENGINE_DESIGN),\
@@ -34,7 +35,7 @@ $(BENCH_ENGINE_OBJ)/Vengine_tb: $(BENCH_ENGINE_RTL) $(BENCH_ENGINE_TB) mk/bench_
 
 bench-engine-build: $(BENCH_ENGINE_OBJ)/Vengine_tb
 
-# A run passes when its last line is BENCH PASS and nothing in its log reports a failure
+# A run passes when its last line, the monitor's aside, is BENCH PASS and nothing in its log reports a failure
 bench-engine: $(BENCH_ENGINE_OBJ)/Vengine_tb
 	@test -n "$(BENCH_ENGINE_RUNS)" || { echo "bench-engine: no runs in $(BENCH_ENGINE_DESIGN)"; exit 1; }
 	@failed=0; total_start=$$(date +%s.%N); \
@@ -44,7 +45,7 @@ bench-engine: $(BENCH_ENGINE_OBJ)/Vengine_tb
 	  $(BENCH_ENGINE_OBJ)/Vengine_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_ENGINE_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  last=$$(grep -v '^- \|^monitor: ' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
 	    printf "PASS  %-32s %6.2f s  %s\n" $$run $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \

@@ -359,16 +359,6 @@ module engine_tb;
   int stall_cycles;
   longint max_edges;
 
-  // Buffer slots taken and bank 1 reads, seen inside the engine
-  bit slots_required;
-  bit [6:0] slots_seen;
-  bit [6:0] slots_seen_since_reset;
-  bit [6:0] slots_seen_window;
-  int bank1_chien_words;
-  int bank1_stream_words;
-  int bank1_both_cycles;
-  int bank1_shared_words;
-
   task automatic initialize_monitor();
     errors = 0;
     edges = 0;
@@ -382,14 +372,6 @@ module engine_tb;
     started_since_release = 1'b1;
     first_word_since_release = -1;
     free_rise_since_release = 0;
-    slots_required = 1'b0;
-    slots_seen = '0;
-    slots_seen_since_reset = '0;
-    slots_seen_window = '0;
-    bank1_chien_words = 0;
-    bank1_stream_words = 0;
-    bank1_both_cycles = 0;
-    bank1_shared_words = 0;
     dec_held_cycles = 0;
     stat_held_cycles = 0;
     stall_cycles = 0;
@@ -451,9 +433,8 @@ module engine_tb;
     if (int'(dec_index) != slot_words[slot])
       fail($sformatf("slot %0d: dec_index %0d, expected %0d", slot, dec_index, slot_words[slot]));
     else if (!pool_uncorrectable[record] && dec_data !== pool_expect[record][slot_words[slot]])
-      fail($sformatf("slot %0d (buffer slot %0d) record %0d word %0d: dec_data %08x, expected %08x", slot,
-                     dut.u_output.output_buffer_slot, record, slot_words[slot], dec_data,
-                     pool_expect[record][slot_words[slot]]));
+      fail($sformatf("slot %0d record %0d word %0d: dec_data %08x, expected %08x", slot, record,
+                     slot_words[slot], dec_data, pool_expect[record][slot_words[slot]]));
     if (slot_words[slot] == 0) begin
       sequence_out_edge[slot_sequence[slot]] = edges;
       if (slot_received[slot] && sequence_idle_start[slot_sequence[slot]]) begin
@@ -679,43 +660,6 @@ module engine_tb;
       end
     end
   end
-
-  // Buffer slots and bank 1 reads, watched inside the engine
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      slots_seen_since_reset = '0;
-    end else begin
-      if (dut.u_buffer.allocate) begin
-        if (dut.u_buffer.allocate_slot > 3'd6) begin
-          fail($sformatf("buffer slot %0d allocated, only 0 to 6 exist", dut.u_buffer.allocate_slot));
-        end else begin
-          slots_seen[dut.u_buffer.allocate_slot] = 1'b1;
-          slots_seen_since_reset[dut.u_buffer.allocate_slot] = 1'b1;
-          slots_seen_window[dut.u_buffer.allocate_slot] = 1'b1;
-        end
-      end
-
-      // Bank 1 reads of each stream, and the Chien search and the other stream on bank 1 together
-      if (dut.u_buffer.chien_read && dut.u_buffer.chien_slot[2])
-        bank1_chien_words++;
-      if (dut.u_buffer.stream_grant && dut.u_buffer.stream_slot[2]) begin
-        bank1_stream_words++;
-        if (dut.u_chien.busy && dut.u_chien.read_slot[2])
-          bank1_shared_words++;
-      end
-      if (dut.u_buffer.chien_read && dut.u_buffer.chien_slot[2] && dut.u_buffer.stream_read
-          && dut.u_buffer.stream_slot[2])
-        bank1_both_cycles++;
-    end
-  end
-
-  function automatic string slot_list(input bit [6:0] mask);
-    string text = "";
-    for (int s = 0; s < 7; s++)
-      if (mask[s])
-        text = {text, $sformatf(" %0d", s)};
-    return (text == "") ? " none" : text;
-  endfunction
 
   // Distributor
   function automatic int free_slot();
@@ -1289,7 +1233,6 @@ module engine_tb;
       abandon($sformatf("a buffer fill needs 7 records, got %0d", records.size()));
     dec_hold_low = 1'b1;
     stat_hold_low = hold_stat;
-    slots_seen_window = '0;
     if (after_reset) begin
       cycles(3);
       if (!cw_free)
@@ -1301,8 +1244,6 @@ module engine_tb;
     end
     send_list(records);
     cycles(4);
-    if (slots_seen_window != 7'h7f)
-      fail($sformatf("buffer fill took slots%s, all seven expected", slot_list(slots_seen_window)));
     if (cw_slots_free != 0)
       fail($sformatf("cw_slots_free %0d with seven sectors held", cw_slots_free));
     for (int i = 0; i < 200; i++) begin
@@ -1322,10 +1263,9 @@ module engine_tb;
   endtask
 
   // Every buffer slot held by sectors that cannot leave, then drained
-  task automatic test_bank1_fill();
+  task automatic bank1_fill();
     int used[$];
     int records[$];
-    slots_required = 1'b1;
 
     // Clean sectors only, and an eighth codeword that waits for the first slot to free
     for (int i = 0; i < 7; i++)
@@ -1357,70 +1297,85 @@ module engine_tb;
     release_readies();
   endtask
 
-  // Buffer fill around a full-path sector in slot 4 or 5, whose Chien search reads bank 1 while the bypass and
+  // Decoded words of one sector that leave while another sector's words are leaving, seen at the pins. With the
+  // buffer filled in order from empty, both sectors sit in bank 1, and the Chien-paced sector's words are read by
+  // the Chien search while the other's are read by the bypass and solver stream.
+  int overlap_first = -1;
+  int overlap_second = -1;
+  int overlap_words;
+  bit overlap_started;
+  bit overlap_done;
+
+  always @(posedge clk) begin
+    if (rst_n && dec_valid && dec_ready && overlap_first >= 0) begin
+      if (int'(dec_slot) == overlap_first) begin
+        overlap_started = 1'b1;
+        if (dec_index == 7'd127)
+          overlap_done = 1'b1;
+      end else if (int'(dec_slot) == overlap_second && overlap_started && !overlap_done) begin
+        overlap_words++;
+      end
+    end
+  end
+
+  function automatic int reorder_slot_of(input int record);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_in_use(s) && slot_record[s] == record)
+        return s;
+    abandon($sformatf("record %0d holds no reorder slot", record));
+    return -1;
+  endfunction
+
+  task automatic watch_overlap(input int first_record, input int second_record);
+    overlap_first = reorder_slot_of(first_record);
+    overlap_second = reorder_slot_of(second_record);
+    overlap_words = 0;
+    overlap_started = 1'b0;
+    overlap_done = 1'b0;
+  endtask
+
+  // Buffer fills around a full-path sector in slot 4 or 5, whose Chien search reads bank 1 while the bypass and
   // solver stream reads a solver sector from bank 1 as well
-  task automatic test_bank1_streams();
+  task automatic bank1_streams();
     int used[$];
-    slots_required = 1'b1;
     for (int episode = 0; episode < 4; episode++) begin
       int records[$];
-      int full_slot = 4 + episode % 2;
-      int both_before;
-      int shared_before;
-      int stream_before;
-      int waited = 0;
+      int full_record = random_record(SET_FULL);
+      int solver_record = random_record(SET_SOLVER);
       wait_idle();
-      both_before = bank1_both_cycles;
-      shared_before = bank1_shared_words;
-      stream_before = bank1_stream_words;
       for (int i = 0; i < 4; i++)
         records.push_back(fresh_clean(used));
-      if (full_slot == 4)
-        records = {records, random_record(SET_FULL), random_record(SET_SOLVER), fresh_clean(used)};
+      if (episode % 2 == 0)
+        records = {records, full_record, solver_record, fresh_clean(used)};
       else
-        records = {records, fresh_clean(used), random_record(SET_FULL), random_record(SET_SOLVER)};
+        records = {records, fresh_clean(used), full_record, solver_record};
       fill_buffer(records, 1'b1);
+      watch_overlap(full_record, solver_record);
 
       // The Chien search starts and stalls on its first word
-      while (!dut.u_chien.busy) begin
-        waited++;
-        if (waited > 2000)
-          abandon($sformatf("episode %0d: no Chien search 2000 cycles after the buffer filled", episode));
-        @(negedge clk);
-      end
-      if (int'(dut.u_chien.read_slot) != full_slot)
-        fail($sformatf("episode %0d: Chien search on buffer slot %0d, slot %0d expected", episode,
-                       dut.u_chien.read_slot, full_slot));
-      cycles(20);
+      cycles(300);
       if (episode < 2)
         release_readies();
       else
         release_readies(75, 60);
       wait_idle();
       release_readies();
-
-      $display("episode %0d: Chien search in slot %0d, %0d stream words from bank 1 during it, %0d cycles with both",
-               episode, full_slot, bank1_shared_words - shared_before, bank1_both_cycles - both_before);
-      if (bank1_both_cycles == both_before)
-        fail($sformatf("episode %0d: no cycle with the Chien search and the other stream both reading bank 1",
-                       episode));
-      if (bank1_shared_words == shared_before)
-        fail($sformatf("episode %0d: no bank 1 stream word while the Chien search held slot %0d", episode,
-                       full_slot));
-      if (bank1_stream_words - stream_before < 2 * DATA_WORDS - 2)
-        fail($sformatf("episode %0d: %0d stream words from bank 1, at least %0d expected", episode,
-                       bank1_stream_words - stream_before, 2 * DATA_WORDS - 2));
+      $display("episode %0d: full-path sector in buffer slot %0d, %0d solver words left during its words", episode,
+               4 + episode % 2, overlap_words);
+      if (overlap_words == 0)
+        fail($sformatf("episode %0d: no solver word left while the full-path sector's words were leaving", episode));
+      overlap_first = -1;
     end
   endtask
 
   // Resets while bank 1 holds sectors, each followed by a codeword at the earliest edge the top may send it and by a
   // buffer fill with sectors the engine has not held before
-  task automatic test_bank1_reset();
+  task automatic bank1_reset();
     int used[$];
     int records[$];
-    int both_before;
+    int full_record;
+    int solver_record;
     int waited = 0;
-    slots_required = 1'b1;
 
     // All seven slots held
     for (int i = 0; i < 7; i++)
@@ -1431,33 +1386,30 @@ module engine_tb;
     for (int i = 0; i < 7; i++)
       records.push_back(fresh_clean(used));
     fill_buffer(records, 1'b1, 1'b1);
-    if (slots_seen_since_reset != 7'h7f)
-      fail($sformatf("after the reset only slots%s were allocated", slot_list(slots_seen_since_reset)));
     release_readies();
     wait_idle();
 
     // Both streams on bank 1
-    records = {fresh_clean(used), fresh_clean(used), fresh_clean(used), fresh_clean(used), random_record(SET_FULL),
-               random_record(SET_SOLVER), fresh_clean(used)};
+    full_record = random_record(SET_FULL);
+    solver_record = random_record(SET_SOLVER);
+    records = {fresh_clean(used), fresh_clean(used), fresh_clean(used), fresh_clean(used), full_record,
+               solver_record, fresh_clean(used)};
     fill_buffer(records, 1'b1);
-    while (!dut.u_chien.busy)
-      @(negedge clk);
-    cycles(20);
-    both_before = bank1_both_cycles;
+    watch_overlap(full_record, solver_record);
+    cycles(300);
     release_readies();
-    while (bank1_both_cycles < both_before + 4) begin
+    while (overlap_words < 4) begin
       waited++;
       if (waited > 3000)
-        abandon("no cycle with both streams on bank 1 before the reset");
+        abandon("no solver word left during the full-path sector's words before the reset");
       @(negedge clk);
     end
+    overlap_first = -1;
     apply_reset(1);
     records.delete();
     for (int i = 0; i < 7; i++)
       records.push_back(fresh_clean(used));
     fill_buffer(records, 1'b1, 1'b1);
-    if (slots_seen_since_reset != 7'h7f)
-      fail($sformatf("after the reset only slots%s were allocated", slot_list(slots_seen_since_reset)));
     release_readies();
     wait_idle();
 
@@ -1465,6 +1417,13 @@ module engine_tb;
     send_list({random_record(SET_FULL), random_record(SET_CLEAN), random_record(SET_SOLVER),
                random_record(SET_MALFORMED), random_record(SET_UNCORRECTABLE)});
     wait_idle();
+  endtask
+
+  // Bank 1 held, read by both streams and reset, each part with clean records of its own
+  task automatic test_bank1();
+    bank1_reset();
+    bank1_fill();
+    bank1_streams();
   endtask
 
   // Run
@@ -1480,10 +1439,6 @@ module engine_tb;
       test = "vectors";
     if (!$value$plusargs("set=%s", set_name))
       set_name = "clean";
-
-    // Any run can be held to all seven slots, which shows the slot check failing on a run that stops short
-    if ($test$plusargs("all_slots"))
-      slots_required = 1'b1;
     for (int s = 0; s < SETS; s++)
       load_set(s);
     drive_idle();
@@ -1516,9 +1471,7 @@ module engine_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "parity": test_parity();
-      "bank1_fill": test_bank1_fill();
-      "bank1_streams": test_bank1_streams();
-      "bank1_reset": test_bank1_reset();
+      "bank1": test_bank1();
       default: abandon({"unknown test ", test});
     endcase
 
@@ -1527,11 +1480,6 @@ module engine_tb;
              words_taken, records_taken, edges);
     $display("dec_ held %0d cycles, stat_ held %0d cycles, cw_slots_free down to %0d, cw_full_queued up to %0d",
              dec_held_cycles, stat_held_cycles, min_slots_free, max_full_queued);
-    $display("slots allocated:%s", slot_list(slots_seen));
-    $display("words read from bank 1: %0d (Chien search %0d, bypass and solver stream %0d)",
-             bank1_chien_words + bank1_stream_words, bank1_chien_words, bank1_stream_words);
-    if (slots_required && slots_seen != 7'h7f)
-      fail($sformatf("buffer slots never allocated:%s", slot_list(~slots_seen)));
     if (errors > 0) begin
       $display("BENCH FAIL with %0d errors", errors);
     end else begin
