@@ -38,7 +38,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=full_path", "+test=stalls", "+test=core_reset", "+test=axi_reset", "+test=registers",
-                 "+test=errors", "+test=random +seed=1", "+test=random +seed=2", "+test=ordering", "+test=long"]
+                 "+test=errors", "+test=random +seed=1", "+test=random +seed=2", "+test=ordering", "+test=long",
+                 "+test=deep_buffer"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bch.py",

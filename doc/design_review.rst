@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the
 hazards of the design itself. A second reading of the plan and the requirements added R11 to R15. R16 came from the
 first synthesis and changes the plan's BM. A later reading of the plan with it, by a reader outside the work, added
-R17 and R18. Each finding is kept with its failing case, the fix now in the plan and the specification, and the test
+R17 and R18. R19 came from a claim in the README of the first signed-off build, tested with a slot monitor
+in the benches. Each finding is kept with its failing case, the fix now in the plan and the specification, and the test
 or run that covers it. A finding stays open until its test or run has landed and passed.
 
 Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.sv``, named by their plusargs.
@@ -156,3 +157,21 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
      - The figures in the plan's Chien width and rates section are recomputed. P = 6 now misses by more, so the
        choice of P = 8 stands with a wider margin.
      - The plan. No run is needed.
+   * - R19
+     - The README and the run records said that bank 1 of every engine's codeword buffer (slots 4 to 6) had never
+       been written in any bench run, because an engine takes a codeword only while its syndrome stage is empty.
+       At the engine's pins that reason does not hold: a clean sector leaves the syndrome stage at the zero test,
+       the clean queue holds eight, and with ``dec_ready`` low clean codewords fill all seven slots. A slot monitor
+       then showed that engine runs ``test=backpressure`` (all seven slots), ``test=mixed``, ``test=parity`` and
+       ``test=reset`` (slots 4 and 5) had used bank 1 all along. At the top no run had put a fifth codeword into
+       an engine, and no case was known that could.
+     - minor
+     - No design change. Engine run ``test=bank1`` fills all seven slots, drains them with every word and record
+       checked, reads bank 1 from the Chien search and the bypass and solver stream together, and resets the engine
+       with bank 1 held. The interface specification's buffer depth section bounds an engine at the top to four
+       codewords, with its argument, and the top bench's buffer monitor fails any run in which an engine takes slot
+       4 or above. Top run ``test=deep_buffer`` is the deepest fill of one engine's buffer found by a search.
+     - Engine run ``test=bank1`` (fails with bank 1's write enable inverted and with the read bank select stuck at
+       0, on scratch copies), the buffer monitor in ``make bench-engine`` and ``make bench-top`` (seen failing on
+       a run held to all seven slots that stops at six, and on a scratch copy whose distributor ignores full-path
+       work), top run ``test=deep_buffer``, and run r12.

@@ -370,6 +370,41 @@ No ``dec_`` or ``stat_`` transfer takes place while the core domain is in reset,
 over the whole of it. A reset of the engine discards every sector it holds. ``dec_valid`` and ``stat_valid`` are
 low from the first rising edge that samples ``rst_n`` low until ``rst_n`` is sampled high.
 
+Buffer depth
+~~~~~~~~~~~~
+
+An engine never holds more than four codewords at once, although its buffer has seven slots, so traffic at the
+block's pins never allocates slots 4 to 6. The buffer monitor, which the project's own build of the top testbench
+binds into every engine, fails any run in which an engine allocates one of them.
+
+The bound follows from three properties of the block:
+
+* An engine takes a codeword only while its syndrome stage is empty. A clean or malformed result leaves that stage at
+  the zero test, and a full-path result only when BM is idle. BM holds a finished locator until the Chien search is
+  free, so a full-path result waits in the syndrome stage for longer than one BM pass (184 cycles) only while the
+  engine holds three more full-path codewords, in BM, in the locator register and in the Chien search.
+* At most 16 sectors are in flight, and a sector counts until its last word leaves the egress.
+* The distributor prefers the engine with the least full-path work. Among engines with equal work it prefers the one
+  that holds the fewest codewords.
+
+For one engine to take a fifth codeword, the other three must refuse work or lose the choice while it holds four. An
+engine refuses work for longer than one BM pass only with four full-path codewords in it, and three such engines hold
+12 of the 16 sectors in flight, which leaves four for the fourth engine. A solver-path result waits only until the
+solver's previous sector has been read out, which the stream serves in turn with the clean queue. To lose the choice,
+the other engines need more full-path work queued than the fourth engine. Full-path sectors arrive at most one per
+frame (133 cycles) and a Chien pass takes about 532 cycles, so the four Chien searches end about one frame apart,
+and no engine stays ahead of all three others for longer than about a frame. In that time it takes one or two clean
+sectors, which drain in about 171 cycles each, since a running Chien search takes one cycle in four of the ``dec_``
+port.
+
+In a long run of full-path sectors every engine holds three or four codewords, with one at a time waiting for BM, and
+the 16-sector limit holds the ingress before a second engine can refuse work. Clean sectors sent after such a run, or
+after three full-path sectors on an idle block, with or without the egress held off, fill one engine to four
+codewords at most. This is an argument and a set of simulated cases rather than a formal proof. Its second half
+rests on a timing estimate: counting alone does not rule out one engine with two full-path sectors and three clean
+ones while the others each hold three full-path sectors (14 in flight), and a drain slower than 171 cycles a sector,
+for example from the crossbar's bank conflicts with other engines, is not covered by the argument.
+
 Latency and rate
 ----------------
 

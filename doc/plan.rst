@@ -362,3 +362,34 @@ Changes after the freeze:
   after the slave has seen the valids, so a transfer is accepted one ``axi_clk`` cycle after it is first offered. The
   ready registers see the core's synchronizer output directly, and the core reset passes three more ``clk`` stages
   before any core register, which delays the core reset by three cycles in both directions. ``core_settled`` is gone.
+
+Verification
+------------
+
+Each level's bench runs are listed in its design description, and the sign-off command runs them, measures their
+coverage and runs them again against its own sample of mutants. Most mutants are killed by some run. The few that
+survive change no value that reaches a pin, and the reason for each is given here, so that a new survivor can be told
+apart from a known one.
+
+- A clock gate whose enable is stuck at 1 (a ring stage's gate at the top, the buffer's bookkeeping gate at the
+  engine, where the mutant sticks the ``~reset_n`` term). The gated registers load their own next-state values, and
+  with no event at their inputs those equal what they hold, so only clock power changes. At the bookkeeping gate a
+  slot whose words and status record have both been seen is freed in the same edge, so the state in which the
+  registers would change on their own never lasts a cycle.
+- ``u_solver.second_enabled`` without a reset. It is read only through ``match_second`` while the readout runs, and
+  every readout starts with ``take``, which loads it. The reset value of the locator it guards matches no position.
+- ``u_output.prefer_solver`` without a reset. It decides only between a clean and a solver sector that are ready in
+  the same cycle. After a reset the first sector's result is ready alone and starts the stream at once, because the
+  next codeword enters the syndrome stage only after that result has left it and takes at least 133 cycles to
+  arrive. That first start writes the register.
+- The top ring's middle transport stage without a reset. In the netlist its next-state logic clears it at the first
+  clock edge inside a reset, since the stages on either side are reset and every core reset spans at least one edge.
+  The RTL form of the mutation keeps the value through the reset, and the top run ``test=core_reset`` kills it with
+  a reset in each of the last cycles before a status record reaches the ring, on every engine.
+- Bank 1's write enable inverted in one engine of the top. No engine at the top holds more than four codewords
+  (the interface specification's buffer depth), so bank 1 is never used there, and the mutant writes only slots
+  that are never read. The same mutation in the engine's own bench fails run ``test=bank1`` at the first word read
+  from bank 1.
+- Bit 18 of a corrected-bit counter stuck at 0. Only a run that corrects more than 2^18 bits in one engine reaches
+  it. ``make bench-top BENCH_TOP_RUNS=corrected`` does and kills it, but it takes about 17 minutes, so it is not one
+  of the sign-off runs.

@@ -2820,6 +2820,38 @@ module bchd_tb;
     end
   endtask
 
+  // Deep buffer. Clean sectors are sent while three engines are loaded with full-path work, first with three
+  // full-path sectors on an idle block, then with the egress held off as well. Each clean frame waits a few cycles,
+  // so the engine that took the last one offers cw_free again. The buffer monitor of the project's own bench build
+  // fails the run if any engine takes a fifth codeword.
+  localparam int DEEP_CLEAN_SECTORS = 40;
+  localparam int DEEP_CLEAN_GAP = 12;
+
+  task automatic test_deep_buffer();
+    watchdog_limit = 1000000;
+
+    // Three full-path sectors on an idle block
+    for (int i = 0; i < 3; i++)
+      queue_sector(next_record(CLASS_FULL_PATH));
+    for (int i = 0; i < DEEP_CLEAN_SECTORS; i++)
+      queue_sector(next_record(CLASS_CLEAN), -1, 0, DEEP_CLEAN_GAP);
+    wait_quiet();
+
+    // The same with the egress held off until 16 sectors are in flight
+    out_ready_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      queue_sector(next_record(CLASS_FULL_PATH));
+    for (int i = 0; i < MAX_IN_FLIGHT - 3; i++)
+      queue_sector(next_record(CLASS_CLEAN), -1, 0, DEEP_CLEAN_GAP);
+    wait_sent();
+    wait_cycles(2000);
+    if (started - head != MAX_IN_FLIGHT)
+      fail($sformatf("%0d sectors in flight with out_ready low, 16 expected", started - head));
+    out_ready_hold = 1'b0;
+    wait_quiet();
+    check_registers("after the deep-buffer run");
+  endtask
+
   // Main sequence
   initial begin : main
     int seed;
@@ -2947,6 +2979,7 @@ module bchd_tb;
       "ordering": test_ordering();
       "long": test_long();
       "corrected": test_corrected();
+      "deep_buffer": test_deep_buffer();
       default: fail($sformatf("bench: unknown test '%s'", test_name));
     endcase
 

@@ -23,9 +23,10 @@ module buffer_monitor (
   int stream_words;
   int both_cycles;
   int failures;
+  bit reset_seen;
 
   // Runs that must take every slot and read bank 1 from both streams at once, and a limit on the slot number for
-  // the top's runs
+  // the top's runs, where no engine holds more than four codewords
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "";
@@ -42,8 +43,11 @@ module buffer_monitor (
     return (text == "") ? " none" : text;
   endfunction
 
+  // Judged from the first reset on, since the registers hold nothing meaningful before it
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
       if (allocate) begin
         if (allocate_slot > 3'd6 || int'(allocate_slot) >= slot_limit) begin
           $display("monitor: BENCH FAIL %m: buffer slot %0d allocated at %0t, the limit is %0d", allocate_slot, $time,
