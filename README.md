@@ -57,10 +57,16 @@ registers and one SRAM output at 66.08 fF against 64 fF, were closed by two ECO 
 endpoint under the ECO's 0.1 ns hold margin (53 cells in r11), and a buffer at the pin of a driver that cannot be
 sized (two, one of them at the ring's `B_DOUT[13]`).
 
+Bank 1 of each engine's codeword buffer (slots 4 to 6) is used at the engine's pins: engine run `test=bank1` fills
+all seven slots, drains them with every word and status record checked, has the Chien search and the bypass and
+solver stream read bank 1 together, and resets the engine with bank 1 held. At the top no engine takes a fifth
+codeword. The interface specification bounds an engine there to four codewords with an argument that is not a
+formal proof, and the buffer monitor of `make bench-top` fails any run that breaks the bound. The earlier claim that
+bank 1 was never used in any bench run was wrong for the engine bench (review item R19).
+
 Open:
-- Bank 1 of each engine's codeword buffer (slots 4 to 6) was never written in any bench run: an engine takes a
-  codeword only while its syndrome stage is empty, so no engine held more than three sectors. The seven slots are the
-  requirements'.
+- The top's buffer depth bound rests partly on a timing estimate (see the interface specification's buffer depth
+  section), and the deepest fill that a search of top traffic found is four codewords in one engine.
 - `make signoff` takes about three and a half hours at eight threads, most of it in the top's sign-off run (DRC and mutants).
 
 ## Tools
@@ -81,11 +87,33 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at both levels, coverage, the four-state reset check and its self-test, the engine through global placement, the command's early checks of both levels, and the floorplan check of the placed engine |
+| `make test` | CI: the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at both levels, both benches with the buffer monitor, coverage, the four-state reset check and its self-test, the engine through global placement, the command's early checks of both levels, and the floorplan check of the placed engine, in three lanes side by side on 14 threads |
+| `make bench-engine`, `make bench-top` | the benches built with the buffer monitor bound into every engine's codeword buffer, which the sign-off command's bench may not reach; at the top it fails a run in which an engine takes buffer slot 4 or above |
 | `make signoff THREADS=8` | rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs the sign-off command on each, then the project's own checks and the scan shift simulation |
 | `make handoff` | collects the hand-off views of both levels under `build/handoff/` (listed in the integration notes) |
 | `make pictures` | draws the final layouts of both levels |
 | `make bench-top BENCH_TOP_RUNS=corrected` | the long run that takes every engine's corrected-bit counter past 2^18 (about 17 minutes), kept off the sign-off runs |
+
+### Test time
+
+`make test` took 30 to 32 minutes when it ran its steps one after another at eight threads. The top's bench and
+mutant checks under the sign-off command took more than half of that, since every mutant rebuilds and reruns the
+top bench. The steps now run in three lanes side by side, 14 threads in all, and no step was dropped. Both columns
+are from clean clones with an empty HOME. The serial run was `18b05b9` with other work on the machine. The lane run
+was `b94faeb` through `.ci/run`, beside a `make signoff THREADS=8` (run r12), and it adds the two benches with the
+buffer monitor.
+
+| Step | Serial, 8 threads (s) | Lanes (s) | Lane |
+|---|---|---|---|
+| model self-checks, kit test | 32 | 30 | rest, 4 threads |
+| function checks (lock, design, bench, mutants), engine | 964 for both levels | 205 | rest |
+| function checks, top | | 827 | top, 8 threads |
+| engine bench with the buffer monitor | not in the test | 150 | rest |
+| coverage, both levels | 355 | 331 | rest |
+| four-state check and its self-test | 113 | 94 | rest |
+| engine through placement, early checks, floorplan check | 333 | 299 | rest |
+| top bench with the buffer monitor | not in the test | 785 | bench, 2 threads |
+| all | 1,797 | 1,110 | |
 
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
@@ -96,7 +124,10 @@ a `-selftest` target that shows it failing on a broken input. In a clone with no
 check reads N/A.
 
 The stages of the physical flow are floorplan, scan, grid, place (with scan stitching), clock, repair, route, eco and
-final, one database each under `build/<level>/`. A stage reruns when the content of its inputs changes. The ECO repairs
+final, one database each under `build/<level>/`. Each level keeps its settings by stage in `flow/<level>/`: `setup.tcl`,
+`floorplan.tcl`, `grid.tcl`, `clock.tcl` (the tree's cells, fanout limit and the buffers that hang the macros and
+engines on it) and `eco.tcl` (what the ECO may repair, its margins and cells). The scripts in `flow/lib/` hold the
+procedures and the commands of each stage. A stage reruns when the content of its inputs changes. The ECO repairs
 timing and design rules on the extracted wires and routes only the nets it changed, in up to two rounds.
 
 ## Surviving mutants
