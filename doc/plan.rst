@@ -387,8 +387,8 @@ apart from a known one.
   The RTL form of the mutation keeps the value through the reset, and the top run ``test=core_reset`` kills it with
   a reset in each of the last cycles before a status record reaches the ring, on every engine.
 - Bank 1's write enable inverted in one engine of the top. No engine at the top holds more than four codewords
-  (the interface specification's buffer depth), so bank 1 is never used there, and the mutant writes only slots
-  that are never read. The same mutation in the engine's own bench fails run ``test=bank1`` at the first word read
+  (the interface specification's buffer depth), so bank 1 is never used there, and the mutant's stray writes land
+  only in bank 1, which is never read. The same mutation in the engine's own bench fails run ``test=bank1`` at the first word read
   from bank 1.
 - Bit 18 of a corrected-bit counter stuck at 0. Only a run that corrects more than 2^18 bits in one engine reaches
   it. ``make bench-top BENCH_TOP_RUNS=corrected`` does and kills it, but it takes about 17 minutes, so it is not one

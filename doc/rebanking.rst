@@ -23,6 +23,12 @@ issued, so the select costs no cycle. The banks stand face to face at the engine
 down and bank 1 mirrored with its pins up, and the logic at their ports is fenced into the band between them. The
 capture registers then sit at the banks' pins.
 
+The engine bench uses both banks. Engine run ``test=bank1`` holds all seven slots at once, reads bank 1 from the
+Chien search and from the bypass and solver stream in the same cycles, and resets the engine while bank 1 holds
+sectors, and ``test=backpressure``, ``test=mixed``, ``test=parity`` and ``test=reset`` reach bank 1 as well. At the
+top an engine holds at most four codewords (the interface specification's buffer depth), so there bank 1 is never
+used and its three slots are headroom for an engine used on its own.
+
 In the sign-off runs of release 1.0 (r10) and of the signed-off build (r11) the engine's worst setup slack at the
 slow corner is +0.189 ns, at a clock gate's enable. In r10 the bank read paths, from the clock of a bank to a
 capture register, have +0.618 ns (bank 0) and +0.592 ns (bank 1). These two figures come from OpenSTA on the sign-off run's database and extracted parasitics with

@@ -132,26 +132,31 @@ timing and design rules on the extracted wires and routes only the nets it chang
 
 ## Surviving mutants
 
-| Level | Mutant | Test or reason |
-|---|---|---|
-| top | the ring's middle transport stage is never reset | in the netlist the stage's own next-state logic clears it at the first clock edge inside a reset, because the stages before and after it are reset, and every core reset spans at least one edge. The RTL form of the mutation, which keeps the value through the reset, is caught by a core reset in each of the last cycles before a status record reaches the ring, on every engine (`core_reset` run) |
-| top | bit 18 of a corrected-bit counter stuck at 0 | killed by `make bench-top BENCH_TOP_RUNS=corrected` (17 minutes, so it is not on the sign-off list) |
-| top | engine 3's bank 1 write enable inverted | bank 1 holds slots 4 to 6, and no engine held more than three sectors in any run: an engine takes a codeword only while its syndrome stage is empty and dispatch goes to the engine with less full-path work, so the top's pins cannot fill a fifth slot |
-| top | a ring clock gate's enable stuck at 1 | the gated registers load what they already hold, so only clock power changes |
-| engine | `u_solver.second_enabled` is never reset | it is read only after the readout has passed the point that reloads it, and the reset locator matches no position |
-| engine | `u_output.prefer_solver` is never reset | it is read only when a clean and a solver sector are ready in the same cycle, which cannot happen for the first start after a reset, and that start writes it |
-| engine | the bookkeeping clock gate stays open during reset | the registers have asynchronous resets and reload their own values, so only clock power changes |
+These are the survivors of the sign-off command's mutant check in r12 (and in the CI run of `b94faeb`), the same as
+in r11. The design plan's verification section gives the argument for each one in full.
 
-The engine's cases were probed with a pin trace on scratch copies of the RTL with each mutation, and the traces
-matched the real RTL's cycle for cycle.
+| Level | Mutant | Test or argument |
+|---|---|---|
+| top | the ring's middle transport stage is never reset | argument in the plan (the netlist clears the stage at the first edge inside a reset). The RTL form of the mutation is killed by top run `test=core_reset` |
+| top | bit 18 of a corrected-bit counter stuck at 0 | killed by `make bench-top BENCH_TOP_RUNS=corrected` (about 17 minutes, so it is not a sign-off run) |
+| top | engine 3's bank 1 write enable inverted | argument in the plan and the interface specification's buffer depth bound: no engine at the top uses bank 1. The same mutation is killed in the engine's own bench by run `test=bank1` (shown on a scratch copy) |
+| top | a ring clock gate's enable stuck at 1 | argument in the plan (the gated registers reload their own values). Not shown by a test |
+| engine | `u_solver.second_enabled` is never reset | argument in the plan (every readout loads it before it is read). Not shown by a test |
+| engine | `u_output.prefer_solver` is never reset | argument in the plan (the first start after a reset writes it before it decides anything). Not shown by a test |
+| engine | the bookkeeping clock gate stays open during reset | argument in the plan (the registers reload their own values). Not shown by a test |
+
+The three engine cases were also probed with a pin trace on scratch copies of the RTL with each mutation, and the
+traces matched the real RTL's cycle for cycle over the engine's bench runs as they were before `test=bank1`.
 
 ## Repeated code
 
-`duplicates` lists 153 pairs of places in 87 files. Most are the port lists and declarations of a module repeated
+`duplicates` lists 160 pairs of places in 92 files. Most are the port lists and declarations of a module repeated
 where it is instantiated (testbenches, the four-state check, the top), and the assertion block that each engine unit
 carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
 repeat their message definitions because the language has no include. The RTL has been frozen since before these
-were counted, so they stay. In the top bench, the new case for accesses around a core reset repeats ten lines of the
+were counted, so they stay. The two levels' `clock.tcl` and `eco.tcl` repeat their settings, because each level
+keeps its own even where the values agree. Engine run `test=bank1` repeats a seven-line fill of fresh clean records
+once. In the top bench, the new case for accesses around a core reset repeats ten lines of the
 older case for accesses around resets of either domain (offer, wait and take). They were left apart, since the release and sign-off runs
 used the bench as it is.
 
