@@ -31,6 +31,8 @@ r10    release 1.0             bchd_engine  sign-off        +0.189    0         
 r10    release 1.0             bchd         sign-off        +0.486    0         -0.024   0         clean  6.37 mm2 die
 r11    both signed off         bchd_engine  sign-off        +0.189    0         +0.044   0         clean  347,340 um2
 r11    both signed off         bchd         sign-off        +0.448    0         +0.055   0         clean  6.37 mm2 die
+r12    release 1.1             bchd_engine  sign-off        +0.189    0         +0.044   0         clean  347,340 um2
+r12    release 1.1             bchd         sign-off        +0.448    0         +0.055   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed

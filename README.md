@@ -6,15 +6,16 @@ distributor, and a reorder buffer releases the sectors in arrival order. Clean s
 one or two errors a closed-form solver, and the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search
 with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-port SRAM macros.
 
-![The block after routing (r11): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r11_block_final.png)
+![The block after routing (r12): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r12_block_final.png)
 
-Both levels are signed off. One `make signoff THREADS=8` from a clean checkout of `c956c56` gave SIGNOFF PASS for
-`bchd_engine` and for `bchd`, and every project check passed. The sign-off command's release run (`--release`) passed
-at both levels on the same build (run r11, `runs/r11_signoff_pass.rst`).
+Release 1.1 is commit `b94faeb`, and both of its levels are signed off. One `make signoff THREADS=8` from a clean
+checkout of it gave SIGNOFF PASS for `bchd_engine` and for `bchd`, and every project check passed. The sign-off
+command's release run (`--release`) passed at both levels on the same build (run r12, `runs/r12_release_1_1.rst`).
 
 ## Targets and results
 
-Results are from run r11, a clean checkout of `c956c56` built and signed off by `make signoff THREADS=8`.
+Results are from run r12 (release 1.1), a clean checkout of `b94faeb` built and signed off by
+`make signoff THREADS=8`. Every layout figure equals r11's, because the final layouts are the same.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -36,7 +37,7 @@ Results are from run r11, a clean checkout of `c956c56` built and signed off by 
 | DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | sign-off |
 | Power, sign-off workload | not limited | engine 11.80 mW, top with four engines 64.23 mW (typical corner) | sign-off |
 | Scan shift through every chain | passes | passes on both final netlists (engine 2 chains, top 8 chains through the engines and 2 of its own) | `scan-sim` |
-| Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 98.9% | sign-off |
+| Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 99.1% | sign-off |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | engine 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | every final netlist, database, view and GDS of both levels clean, and the kit test passes |  `check-withdrawn-final`, `make kit-test` in CI |
 
@@ -46,10 +47,10 @@ Closed: the specification (`doc/`), the reference model and vectors, the orderin
 levels (frozen at `e56f65e`, with two later changes whose reasons are in the plan), both testbenches with the
 sign-off command's coverage and mutant checks, the four-state reset check, constraints by mode, the kit set-up, the
 committed pin order, and a physical flow that takes both levels from synthesis to GDS with an ECO on the extracted
-wires. In r11 every check of the sign-off command passes at both levels, in `make signoff` and in the release run,
-and so do the project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts,
-the withdrawn macro, the scan shift). `signoff/pending` is empty. The top's merged GDS of r11, engines included,
-was also run once by hand through a stricter copy of the kit's antenna deck, which credits only a diode on the net,
+wires. In r12 (release 1.1), as in r11, every check of the sign-off command passes at both levels, in `make signoff`
+and in the release run, and so do the project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts,
+the withdrawn macro, the scan shift). `signoff/pending` is empty. The top's merged GDS of r11, engines included, which has the same
+layout as r12's, was also run once by hand through a stricter copy of the kit's antenna deck, which credits only a diode on the net,
 and it reported no violation. That copy is made from the kit's deck at run time and is not part of `make signoff`.
 
 The top's last misses of release 1.0 (r10), a fast-corner hold miss of 0.024 ns into three AXI4-Lite read-data
@@ -67,7 +68,12 @@ bank 1 was never used in any bench run was wrong for the engine bench (review it
 Open:
 - The top's buffer depth bound rests partly on a timing estimate (see the interface specification's buffer depth
   section), and the deepest fill that a search of top traffic found is four codewords in one engine.
-- `make signoff` takes about three and a half hours at eight threads, most of it in the top's sign-off run (DRC and mutants).
+- `make signoff` takes two and three quarter to three and a half hours at eight threads (167 minutes in r12, 202 in
+  r11), most of it in the top's sign-off run (DRC and mutants).
+- The long `corrected` bench run, which kills the bit-18 counter mutant, is not one of the sign-off runs.
+- The buffer monitor runs only in the project's own bench builds (`make bench-engine`, `make bench-top`, both in
+  `make test`), because the sign-off command's bench may not reach inside the design. The sign-off bench sees
+  bank 1 only through the data and `cw_slots_free` at the engine's pins.
 
 ## Tools
 
@@ -160,17 +166,19 @@ once. In the top bench, the new case for accesses around a core reset repeats te
 older case for accesses around resets of either domain (offer, wait and take). They were left apart, since the release and sign-off runs
 used the bench as it is.
 
-## The signed-off build
+## Release 1.1
 
-The signed-off build is run r11 (`runs/r11_signoff_pass.rst`):
+Release 1.1 is run r12 (`runs/r12_release_1_1.rst`), from commit `b94faeb`. Both levels are signed off.
 
-1. `make signoff THREADS=8` from a fresh clone of `c956c56` with an empty build folder built the engine to GDS and
+1. `make signoff THREADS=8` from a fresh clone of `b94faeb` with an empty build folder built the engine to GDS and
    its views, signed it off, built the top on those views, signed it off, and ran the project's checks and the scan
-   shift simulation. Every step passed, in 202 minutes.
-2. `signoff run --release` ran at both levels on the same build, each with its own out folder, while the build went
-   on: SIGNOFF PASS for `bchd_engine` and for `bchd`.
+   shift simulation. Every step passed, in 167 minutes.
+2. `signoff run --release` ran at both levels on the same build, each with its own out folder, beside the build as
+   each level's sign-off run began: SIGNOFF PASS for `bchd_engine` and for `bchd`.
 3. `make handoff` then collected the hand-off views, 32 files, with the withdrawn-macro check clean on each.
-4. The figures of `runs/signoff.csv` were renewed from this build with `signoff run --record`.
 
-Release 1.0 (r10, `runs/r10_release_1_0.rst`) came before it and was not signed off: the top failed on a fast-corner
-hold miss of 0.024 ns and one SRAM output load, which the ECO's two later steps closed in r11.
+Release 1.1 adds to the signed-off build of r11 (`runs/r11_signoff_pass.rst`, from `c956c56`) the bank 1 runs, the
+buffer depth bound and monitor, each level's clock and ECO files and the faster `make test`. No RTL file changed, and
+the final layouts of both levels are r11's. Later commits change only the README, the documents and the run
+records. Release 1.0 (r10, `runs/r10_release_1_0.rst`) was not signed off: the top failed on a fast-corner hold
+miss of 0.024 ns and one SRAM output load, which the ECO's two later steps closed in r11.
