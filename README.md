@@ -121,6 +121,9 @@ buffer monitor.
 | top bench with the buffer monitor | not in the test | 785 | bench, 2 threads |
 | all | 1,797 | 1,110 | |
 
+A second lane run, of `006d317` with nothing else on the machine, passed in 987 s (function checks of the top 735 s,
+top bench with the monitor 705 s).
+
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
 block's TopMetal1 straps (`check-ir`), the final floorplan (utilization, channels, pins and their order,
