@@ -17,7 +17,7 @@ ENGINE_LEF := $(ENGINE_VIEWS_DIR)/bchd_engine.lef
 VIEW_CORNERS := slow typ fast
 ENGINE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS_DIR)/bchd_engine_$(corner).lib)
 
-PNR_LIB := flow/lib/run.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/grid.tcl flow/lib/plan.tcl
+PNR_LIB := flow/lib/run.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/grid.tcl flow/lib/plan.tcl flow/lib/spares.tcl
 PNR_KIT := $(addprefix $(PNR_PLATFORM)/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef \
 	lib/sg13g2_stdcell_slow_1p08V_125C.lib lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	setRC.tcl rcx_patterns.rules sg13g2.lyt sg13g2.map gds/sg13g2_stdcell.gds \
@@ -52,7 +52,7 @@ pnr_odb = $(PNR_BUILD)/$(1)/$(if $(filter final,$(2)),final/final,$(2)).odb
 # $(1) level, $(2) stage, $(3) stage before it
 define pnr_stage
 $(PNR_BUILD)/$(1)/$(2).hash: $(if $(3),$(PNR_BUILD)/$(1)/$(3).hash) $(call pnr_inputs_$(2),$(1)) \
-		$(PNR_LIB) flow/$(1)/setup.tcl $(PNR_KIT) FORCE
+		$(PNR_LIB) flow/$(1)/setup.tcl flow/$(1)/spares.tcl $(PNR_KIT) FORCE
 	@mkdir -p $$(@D)
 	@for file in $$(sort $$(filter-out FORCE,$$^)); do echo "$$$$file"; sha256sum < "$$$$file"; done \
 		| sha256sum | cut -d' ' -f1 > $$@.new
@@ -144,8 +144,15 @@ $(PNR_BUILD)/%/final.png: $(PNR_BUILD)/%/final/final.odb flow/lib/image.py
 	$(KLAYOUT) -zz -r flow/lib/image.py -rd def_file=$(@D)/final/final.def -rd lefs=$(call pnr_lefs,$*) \
 		-rd out=$@ -rd width=900
 
+# The same with the spare groups marked
+$(PNR_BUILD)/%/spares.png: $(PNR_BUILD)/%/final/final.odb flow/lib/image.py flow/lib/spare_boxes.tcl
+	ODB=$< OUT=$(@D)/spares.txt $(OPENROAD) -no_init -no_splash -exit flow/lib/spare_boxes.tcl
+	$(KLAYOUT) -zz -r flow/lib/image.py -rd def_file=$(@D)/final/final.def -rd lefs=$(call pnr_lefs,$*) \
+		-rd out=$@ -rd width=900 -rd marks=$(@D)/spares.txt
+
 # Pictures of the final layouts, as committed with the run records
-pictures: $(PNR_BUILD)/bchd_engine/final.png $(PNR_BUILD)/bchd/final.png
+pictures: $(PNR_BUILD)/bchd_engine/final.png $(PNR_BUILD)/bchd/final.png \
+	$(PNR_BUILD)/bchd_engine/spares.png $(PNR_BUILD)/bchd/spares.png
 
 place-engine: $(PNR_BUILD)/bchd_engine/place.odb $(PNR_BUILD)/bchd_engine/place.png
 place-top: $(PNR_BUILD)/bchd/place.odb $(PNR_BUILD)/bchd/place.png

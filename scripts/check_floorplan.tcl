@@ -102,9 +102,22 @@ if {$level eq "bchd_engine"} {
   }
   set scan_core [$scan_block getCoreArea]
   set core_area [expr {[microns [$scan_core dx]] * [microns [$scan_core dy]]}]
-  set used [expr {$area / $core_area}]
+
+  # Spares join the netlist at placement, so they count towards the target
+  set spare_area 0.0
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr spares
+    }
+  }
+  set used [expr {($area + $spare_area) / $core_area}]
+  puts [format "INFO utilization without spares: %.1f%% with scan flops, before repair" [expr {100 * $area / $core_area}]]
+  result [expr {$spares > 0}] spares "$spares spare cells of [format %.0f $spare_area] um2"
   result [expr {abs($used - 0.52) <= 0.02}] utilization \
-    [format "%.1f%% of %.0f um2 with scan flops, before repair (52 +-2)" [expr {100 * $used}] $core_area]
+    [format "%.1f%% of %.0f um2 with scan flops and spares, before repair (52 +-2)" [expr {100 * $used}] $core_area]
   # Fill and decap cells (CORE SPACER) are left out, so the figure holds for the final database too
   set area 0.0
   foreach inst [$block getInsts] {
@@ -114,7 +127,8 @@ if {$level eq "bchd_engine"} {
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  puts [format "INFO utilization after scan and placement: %.1f%%" [expr {100 * $area / $core_area}]]
+  puts [format "INFO utilization after scan and placement: %.1f%% with spares, %.1f%% without" \
+    [expr {100 * $area / $core_area}] [expr {100 * ($area - $spare_area) / $core_area}]]
 }
 
 # Halos, and no row under a macro or its halo

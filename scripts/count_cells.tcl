@@ -11,7 +11,7 @@ proc count_level {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db [need_file $path]
   set block [[$db getChip] getBlock]
-  set counts [dict create placed 0 flops 0 buffers 0 antennas 0 ties 0 fillers 0 macros 0 engines 0]
+  set counts [dict create placed 0 flops 0 buffers 0 antennas 0 ties 0 fillers 0 macros 0 engines 0 spares 0 fixed 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -31,6 +31,13 @@ proc count_level {path} {
       continue
     }
     dict incr counts placed
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        dict incr counts fixed
+      }
+      continue
+    }
     if {[$master isSequential]} {
       dict incr counts flops
     }
@@ -47,12 +54,18 @@ proc count_level {path} {
   return $counts
 }
 
+# Spares are counted apart, so the other figures are those of the logic alone
 proc report_level {level counts estimate} {
   set placed [dict get $counts placed]
-  say [format "INFO %s: %d placed cells, %d%% of the estimate of %d (%d registers, %d buffers, inverters and delay cells, %d antenna diodes, %d tie cells; %d macros; %d fillers not counted)" \
-    $level $placed [expr {round(100.0 * $placed / $estimate)}] $estimate [dict get $counts flops] \
+  set spares [dict get $counts spares]
+  set logic [expr {$placed - $spares}]
+  say [format "INFO %s: %d placed cells with spares, %d without, %d%% of the estimate of %d (%d registers, %d buffers, inverters and delay cells, %d antenna diodes, %d tie cells; %d macros; %d fillers not counted)" \
+    $level $placed $logic [expr {round(100.0 * $logic / $estimate)}] $estimate [dict get $counts flops] \
     [dict get $counts buffers] [dict get $counts antennas] [dict get $counts ties] [dict get $counts macros] \
     [dict get $counts fillers]]
+  result [expr {$spares > 0 && [dict get $counts fixed] == $spares}] $level/spares \
+    [format "%d spare cells, %.1f%% of the placed cells, %d of them fixed" $spares [expr {100.0 * $spares / $placed}] \
+      [dict get $counts fixed]]
 }
 
 set engine [count_level $::env(ENGINE_ODB)]
@@ -66,8 +79,9 @@ result [expr {[dict get $top engines] == 4 && [dict get $top macros] == 5}] top/
 report_level bchd_engine $engine 17500
 report_level bchd $top 12000
 set whole [expr {[dict get $top placed] + [dict get $top engines] * [dict get $engine placed]}]
+set spares [expr {[dict get $top spares] + [dict get $top engines] * [dict get $engine spares]}]
 set macros [expr {[dict get $top macros] + [dict get $top engines] * [dict get $engine macros]}]
-say [format "INFO block: %d placed cells in the top and %d engines, %d%% of the estimate of 82000, and %d macros" \
-  $whole [dict get $top engines] [expr {round(100.0 * $whole / 82000)}] $macros]
+say [format "INFO block: %d placed cells in the top and %d engines with spares, %d without, %d%% of the estimate of 82000, and %d macros" \
+  $whole [dict get $top engines] [expr {$whole - $spares}] [expr {round(100.0 * ($whole - $spares) / 82000)}] $macros]
 result [expr {$macros == 13}] block/macros "$macros macros in the block"
 finish

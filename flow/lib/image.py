@@ -30,6 +30,22 @@ styles = [
     ("Metal3.PIN", 0xd02020, 0xd02020, 0),
 ]
 layout = view.cellview(0).layout()
+
+# Spare groups, drawn 10 um larger than their cells so that they show at this scale
+try:
+    marks
+except NameError:
+    marks = ""
+if marks:
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0, "SPARES"))
+    top = view.cellview(0).cell
+    with open(marks) as handle:
+        for line in handle:
+            name, x0, y0, x1, y1 = line.split()
+            box = pya.DBox(float(x0) - 10, float(y0) - 10, float(x1) + 10, float(y1) + 10)
+            top.shapes(mark_layer).insert(box)
+    styles.append(("SPARES", 0xe02020, 0xa00000, 0))
+
 sources = {}
 for index in layout.layer_indexes():
     info = layout.get_info(index)

@@ -24,6 +24,9 @@ global_placement -density $place_density {*}$placement_options
 join_regions
 detailed_placement
 
+# Spares go in ahead of the chains, so that their flops are stitched too
+insert_spares
+
 source $flow_dir/lib/stitch.tcl
 if {[check_constrained] > 0} {
   fail "unconstrained endpoints after scan stitching"

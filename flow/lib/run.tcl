@@ -5,12 +5,14 @@ source $flow_dir/lib/flow.tcl
 source $flow_dir/lib/grid.tcl
 source $flow_dir/lib/plan.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/spares.tcl
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set build_dir $::env(BUILD_DIR)
 set platform_dir [env_or PLATFORM_DIR build/platform/ihp-sg13g2]
 source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/spares.tcl
 
 # Trial runs change settings here, never the committed flow
 if {[info exists ::env(FLOW_OVERRIDES)]} {
@@ -38,6 +40,11 @@ if {![file exists $script]} {
   set script $flow_dir/lib/$stage.tcl
 }
 source $script
+
+# Spares stay whole and fixed from placement on
+if {[lsearch -exact $stages $stage] >= [lsearch -exact $stages place] && [check_spares] > 0} {
+  fail "spare cells changed in stage $stage"
+}
 
 # A stage that extracts parasitics writes its database before, since extraction drops
 # the router's patches
