@@ -341,6 +341,108 @@ experience in the layout runs. A delay cell (``sg13g2_dlygate4sd1_1``) adds abou
 light load (0.18 to 0.25 ns in the Liberty), and it goes only where the endpoint has at least 1 ns of setup slack,
 which covers the cell and the rerouting of its nets several times over.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a small late fix can go in by changing metal
+and vias only. A group is put down among the cells of one control unit, and a fix takes the cells of the group
+nearest to the logic it changes.
+
+Group mix
+~~~~~~~~~
+
+The mix is sized for three typical small fixes, with a few cells to spare:
+
+- One more status bit with its register: a flop, an OR gate for the set term and an AND gate (or a NOR with an
+  inverter) for the clear.
+- A changed comparison, such as ``>`` that should have been ``>=`` or a different constant: an inverter per changed
+  bit, an XOR to flip a bit under a condition, and a NAND or NOR to add or drop an equality term.
+- A counter that saturates instead of wrapping: a NAND and NOR tree that detects the last value (three gates for four
+  bits, or the incrementer's own carry out where one exists) and an AND that drops the count enable, or a mux that
+  holds the value.
+
+======================  =====  ====================================================
+Cell                    Count  Use
+======================  =====  ====================================================
+``sg13g2_sdfrbpq_1``    2      new state, with reset and scan like every other flop
+``sg13g2_nand2_1``      3      conditions, detection trees
+``sg13g2_nor2_1``       3      conditions, detection trees
+``sg13g2_and2_1``       2      enables, clear terms
+``sg13g2_or2_1``        2      set terms
+``sg13g2_xor2_1``       2      bit flips, equality terms
+``sg13g2_mux2_1``       2      hold or select a value
+``sg13g2_inv_1``        3      polarity
+``sg13g2_buf_2``        1      a longer new net
+``sg13g2_tielo``        5      hold the 36 inputs low, at most eight each
+======================  =====  ====================================================
+
+A group is 25 cells and 334 um2. Wider fixes take cells from two neighbouring groups.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+A fix lengthens the paths it touches by its own gates and by the wire out to the group and back. Three ``_1`` gates
+in series add about 0.42 ns at the slow corner into light loads, and each micrometre between the fixed logic and the
+group adds about 2.2 ps, for two ``_1`` drivers each pushing 0.17 fF/um of wire (an estimate from the slow Liberty
+and the flow's wire RC, typical extraction only). We let a fix take 1.5 ns of the path's slack. In r12's engine, on
+its extracted slow-corner wires, 94% of the registers of the control units (2,335 of 2,478) had at least 2 ns of
+setup slack, and most of the rest are the bank read-data registers, which a control fix does not lengthen. The
+1.5 ns allows 490 um, and with a fifth of that kept for detours the reach is 400 um, measured as a Manhattan distance
+from a unit's cell to the nearest group.
+
+The groups of a unit are placed by k-means over the unit's cells, and the count of each unit is the smallest that
+keeps every one of its cells within the reach. The placement stage measures it and stops when a unit has a cell out
+of reach. In r13 the farthest engine cell was 343 um from a group (in the buffer unit, whose cells line the memory
+band) and the farthest top cell 364 um (in the reorder control).
+
+========  ======================================================  ======  =====  ========
+Level     Units and groups                                        Groups  Cells  Area
+========  ======================================================  ======  =====  ========
+Engine    input 2, buffer 3, solver 3, BM 3, Chien control 3,     18      450    6,009 um2
+          output 3, syndrome 1
+Top       distributor 3, reorder 5, ring 2, registers 1 on        17      425    5,675 um2
+          ``clk`` and 2 on ``axi_clk``, ingress 1, egress 3
+========  ======================================================  ======  =====  ========
+
+That is 2.3% of the engine's placed cells and 2.8% of the top's, close to the usual 2%. The top's units are spread
+along the band under the engines (the reorder control sits at four banks across 3 mm), which takes more groups than
+its cell count alone would. The Chien datapath (``g_point``) is left out of the Chien unit, so its groups sit with
+the search's control, and the syndrome unit, which is almost all datapath, has one group. At the engine's 52%
+target the spares add 0.5% of the core, and the floorplan check now judges the utilization with them.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and each flop's D is held low by a tie cell of its own group, with at most eight inputs on a tie,
+since the kit's fanout limit of 8 holds on tie nets too. The tie nets stay inside the group, whose cells lie within
+about 45 um of each other, and signals route on Metal2 to Metal5, so each input is reached from Metal2 through its
+own Via1. In r13 the engine's 90 tie nets had exactly one Via1 for each of their 738 pins, ran on Metal1 to Metal3,
+and eight of them also crossed on Metal4. An ECO frees an input by cutting its Via1 or Metal2 stub, and leaves the
+rest of the tie net as it is. Outputs are left open.
+
+The spare flops are clocked by the ungated clock of their unit's domain and reset by the unit's reset, as a new
+status register would be. They are on the tree like any register, so an ECO that uses one never touches the clock
+tree, and the reset, unlike a tie, could not be reached by a short metal change. The top's register unit has groups
+on ``axi_clk`` as well, with that domain's reset. The flops join the scan chains, which are stitched after the spares
+go in, so they are tested like every other flop, and a fix that uses one leaves the chain as it is, since its Q
+still feeds the next flop's scan input. No spare flop is left off a chain.
+
+The clock costs power. In r13 the engine's 36 spare flops took 0.18 mW and the tree grew by 21 ``sg13g2_buf_16``
+leaves to reach the groups, another 0.53 mW, so the engine's sign-off power rose from 11.80 to 12.44 mW (5.4%).
+Hanging the spare flops on existing leaf nets after the tree is built would save most of the tree's share, and is
+not done yet.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares go in after global placement and before the chains are stitched. Each group starts at the unit cell
+nearest its cluster's centre, which keeps it off the macros, and is legalized with every other cell locked, so the
+placement around it does not move. Every spare is then fixed (FIRM), and the gates and ties are dont_touch. The
+flops are not, since the tree builder must connect their clock pins (a dont_touch flop stops it). From placement
+on, every stage of the flow checks each group (its count, masters, status, ties, clock and reset) and stops on any
+change. Names follow ``spare_<unit>_<n>_<kind><i>``, with ``spare_<unit>_<n>_low<k>`` for the tie nets, so an
+ECO's frozen-layer check can match them as ``spare_*``.
+
 RTL freeze
 ----------
 
