@@ -131,11 +131,12 @@ analysed with its sources at those crossings and nowhere else (``make check-ir``
 100 um of height, 50 um apart. Where the chip's straps will fall is not known, so the VDD strap is tried at 0, 25, 50
 and 75 um from the block's south edge and the worst result is kept. From the crossings to any cell the drop is held to
 3% of the supply per rail, 1.5% in the top's grid down to the engines' supply pins and 1.5% in the engines' own grid,
-since the two drops add. The drop in the chip's own grid comes on top of that. In release 1.1 (r12), whose layouts are
-those of r11, the worst drops were 0.246% of VDD in the engine and 0.166% of VSS at the top, 0.342% of VDD for the two together.
+since the two drops add. The drop in the chip's own grid comes on top of that. In release 1.2 (r14), with the spare
+cells in, the worst drops were 0.227% of VDD in the engine and 0.166% of VSS at the top, 0.349% of VDD for the two
+together (0.246%, 0.166% and 0.342% in release 1.1, r12).
 
 The sign-off command's IR check has no sources configured, so it feeds each net over the whole length of its
-TopMetal1 straps. It passes at both levels in r11 and r12, but it is the milder of the two analyses.
+TopMetal1 straps. It passes at both levels in r11, r12 and r14, but it is the milder of the two analyses.
 
 Layers
 ------
@@ -148,8 +149,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their final databases and collects them, with the committed
 constraints and pin order, under ``build/handoff/<level>/`` (``bchd`` and ``bchd_engine``). It runs the
-withdrawn-macro check on every file it collects. The views of release 1.1 were made so in run r12, in which
-every check of the sign-off command passed at both levels, as they were in r11.
+withdrawn-macro check on every file it collects. The views of release 1.2 were made so in run r14, in which
+every check of the sign-off command passed at both levels, as they were for release 1.1 in r12.
 
 ==========  =========================  ===============================================================================
 View        Files                      How it is made

@@ -30,7 +30,8 @@ top an engine holds at most four codewords (the interface specification's buffer
 used and its three slots are headroom for an engine used on its own.
 
 In the sign-off runs of release 1.0 (r10), of the signed-off build (r11) and of release 1.1 (r12) the engine's worst
-setup slack at the slow corner is +0.189 ns, at a clock gate's enable. In r10 the bank read paths, from the clock of a
+setup slack at the slow corner is +0.189 ns, at a clock gate's enable. In release 1.2 (r14), with the spare cells in,
+it is +0.348 ns at the same kind of endpoint (the Chien search's clock gate). In r10 the bank read paths, from the clock of a
 bank to a capture register, have +0.618 ns (bank 0) and +0.592 ns (bank 1). These two figures come from OpenSTA on the
 sign-off run's database and extracted parasitics with the functional constraints, since the command reports only the
 worst path of each group.
@@ -65,5 +66,5 @@ stops there, and a netlist, database, view or GDS that names the macro is delete
 runs it once more on the final netlists, databases and GDS of both levels and on the engine's views, as part of
 ``make signoff``.
 
-In r11 and again in release 1.1 (r12) every final netlist, database, view and GDS of both levels was clean, as
-were the 32 files that ``make handoff`` collected, and ``make kit-test`` passed in CI.
+In r11, in release 1.1 (r12) and in release 1.2 (r14) every final netlist, database, view and GDS of both levels
+was clean, as were the 32 files that ``make handoff`` collected, and ``make kit-test`` passed in CI.

@@ -33,8 +33,16 @@ r11    both signed off         bchd_engine  sign-off        +0.189    0         
 r11    both signed off         bchd         sign-off        +0.448    0         +0.055   0         clean  6.37 mm2 die
 r12    release 1.1             bchd_engine  sign-off        +0.189    0         +0.044   0         clean  347,340 um2
 r12    release 1.1             bchd         sign-off        +0.448    0         +0.055   0         clean  6.37 mm2 die
+r13    spare cells             bchd_engine  sign-off        +0.348    0         +0.037   0         clean  354,706 um2
+r13    spare cells             bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
+r14    release 1.2             bchd_engine  sign-off        +0.348    0         +0.037   0         clean  354,706 um2
+r14    release 1.2             bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed
 cells. Area is the cells' area after synthesis, and the die area once placed. From r04 on, the final figures are the
 flow's own, from its SPEF at the slow corner (setup) and every corner (hold), and the sign-off figures the command's.
+
+r13's sign-off runs failed only the record check (and at the top the levels check, which reads the engine's
+verdict), since the spares moved cell area and power past 2% of r12's figures. The record was renewed from r13, and
+r14 passed against it.

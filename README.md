@@ -6,36 +6,38 @@ distributor, and a reorder buffer releases the sectors in arrival order. Clean s
 one or two errors a closed-form solver, and the rest inversionless Berlekamp-Massey and an 8-bit-a-cycle Chien search
 with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-port SRAM macros.
 
-![The block after routing (r12): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r12_block_final.png)
+![The block after routing (r13, the same layout as release 1.2's r14): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r13_block_final.png)
 
-Release 1.1 is commit `b94faeb`, and both of its levels are signed off. One `make signoff THREADS=8` from a clean
-checkout of it gave SIGNOFF PASS for `bchd_engine` and for `bchd`, and every project check passed. The sign-off
-command's release run (`--release`) passed at both levels on the same build (run r12, `runs/r12_release_1_1.rst`).
+Release 1.2 is commit `1457526`, and both of its levels are signed off with spare cells in their base layers. One
+`make signoff THREADS=8` from a clean checkout of it gave SIGNOFF PASS for `bchd_engine` and for `bchd`, and every
+project check passed. The sign-off command's release run (`--release`) passed at both levels on the same build (run
+r14, `runs/r14_release_1_2.rst`).
 
 ## Targets and results
 
-Results are from run r12 (release 1.1), a clean checkout of `b94faeb` built and signed off by
-`make signoff THREADS=8`. Every layout figure equals r11's, because the final layouts are the same.
+Results are from run r14 (release 1.2), a clean checkout of `1457526` built and signed off by
+`make signoff THREADS=8`. Every figure equals that of r13, the first build with spares, from which the record was
+renewed.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Clean-sector latency at the engine's pins | at most 8 cycles | 6 cycles | engine bench `test=latency` in the engine's sign-off run |
 | Mixed rate, half the sectors on the full path | at most 133 cycles a sector | 133.000 | top bench `test=workload` in the top's sign-off run |
 | All-full-path rate in steady state, x P/8 | at most 150 cycles a sector | 133.5 (P = 8) | top bench `test=full_path` in the top's sign-off run |
-| Setup slack, slow corner | at least 0 | engine +0.189 ns, top +0.448 ns | sign-off |
-| Hold slack, every corner | at least 0 | engine +0.044 ns (fast), top +0.055 ns (fast) and +0.147 ns (slow) | sign-off |
+| Setup slack, slow corner | at least 0 | engine +0.348 ns, top +0.710 ns | sign-off |
+| Hold slack, every corner | at least 0 | engine +0.037 ns (fast), top +0.015 ns (fast) and +0.089 ns (slow) | sign-off |
 | Slew, load and fanout | Liberty's limits | clean at both levels | sign-off |
-| Flat setup and hold, slow and fast | at least 0 | setup +0.592 ns (slow), hold +0.147 ns (slow) and +0.044 ns (fast), in both modes | `check-flat` |
-| Engine utilization | 52% | 52.3% with scan flops before repair, 56.6% placed | `check-final-engine`, sign-off |
+| Flat setup and hold, slow and fast | at least 0 | setup +0.558 ns (slow), hold +0.072 ns (slow) and +0.015 ns (fast), in both modes | `check-flat` |
+| Engine utilization | 52% | 52.8% with scan flops and spares before repair (52.3% without), 57.3% placed (56.8% without) | `check-final-engine`, sign-off |
 | Channels between engines | at most 40 um | 11.52 um, plain (no cell inside) | `check-final-top` |
-| Engine cells | estimate 17,500 | 15,812 synthesized, 19,271 placed (110%) | sign-off, `check-cells` |
-| Top cells | estimate 12,000 | 7,943 synthesized, 15,322 placed (128%, with 2,831 tie cells and 627 antenna diodes) | sign-off, `check-cells` |
-| Whole block, placed cells | estimate 82,000 | 92,406 (113%), 13 macros | `check-cells` |
+| Engine cells | estimate 17,500 | 15,812 synthesized, 19,781 placed with 450 spares, 19,331 without (110%) | sign-off, `check-cells` |
+| Top cells | estimate 12,000 | 7,943 synthesized, 15,743 placed with 425 spares, 15,318 without (128%, with 2,831 tie cells and 614 antenna diodes) | sign-off, `check-cells` |
+| Whole block, placed cells | estimate 82,000 | 94,867 with spares, 92,642 without (113%), 13 macros | `check-cells` |
 | Outline | 2.5:1, frozen at RTL freeze | top 3,991.68 x 1,595.16 um (6,367,368 um2, goal 6,368,000), engine 986.88 x 1,179.36 um (1,163,887 um2, goal 1,164,000) | sign-off `goals` |
-| Static IR drop, sign-off | 1.5% a level | engine 0.244%, top 0.161% | sign-off |
-| Static IR drop from the chip's straps | 1.5% a level, 3% a rail | engine 0.246% (VDD), top 0.166% (VSS), together 0.342% of VDD and 0.240% of VSS | `check-ir` |
+| Static IR drop, sign-off | 1.5% a level | engine 0.226%, top 0.162% | sign-off |
+| Static IR drop from the chip's straps | 1.5% a level, 3% a rail | engine 0.227% (VDD), top 0.166% (VSS), together 0.349% of VDD and 0.237% of VSS | `check-ir` |
 | DRC, LVS | clean | clean at both levels (the top with the engines as checked blocks) | sign-off |
-| Power, sign-off workload | not limited | engine 11.80 mW, top with four engines 64.23 mW (typical corner) | sign-off |
+| Power, sign-off workload | not limited | engine 12.44 mW, top with four engines 67.52 mW (typical corner) | sign-off |
 | Scan shift through every chain | passes | passes on both final netlists (engine 2 chains, top 8 chains through the engines and 2 of its own) | `scan-sim` |
 | Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 99.1% | sign-off |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | engine 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
@@ -47,11 +49,13 @@ Closed: the specification (`doc/`), the reference model and vectors, the orderin
 levels (frozen at `e56f65e`, with two later changes whose reasons are in the plan), both testbenches with the
 sign-off command's coverage and mutant checks, the four-state reset check, constraints by mode, the kit set-up, the
 committed pin order, and a physical flow that takes both levels from synthesis to GDS with an ECO on the extracted
-wires. In r12 (release 1.1), as in r11, every check of the sign-off command passes at both levels, in `make signoff`
-and in the release run, and so do the project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts,
-the withdrawn macro, the scan shift). `signoff/pending` is empty. The top's merged GDS of r11, engines included, which has the same
-layout as r12's, was also run once by hand through a stricter copy of the kit's antenna deck, which credits only a diode on the net,
-and it reported no violation. That copy is made from the kit's deck at run time and is not part of `make signoff`.
+wires, and spare cell groups in both levels for a fix on metal alone. In r14 (release 1.2), as in r11 and r12, every
+check of the sign-off command passes at both levels, in `make signoff` and in the release run, and so do the
+project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts, the withdrawn
+macro, the scan shift). `signoff/pending` is empty. The top's merged GDS, engines included, was also run by hand
+through a stricter copy of the kit's antenna deck, which credits only a diode on the net, once on r11's layout and
+once on release 1.2's (r14, 15 minutes), and it reported no violation either time. That copy is made from the kit's
+deck at run time and is not part of `make signoff`.
 
 The top's last misses of release 1.0 (r10), a fast-corner hold miss of 0.024 ns into three AXI4-Lite read-data
 registers and one SRAM output at 66.08 fF against 64 fF, were closed by two ECO steps: a delay cell in front of each
@@ -68,12 +72,48 @@ bank 1 was never used in any bench run was wrong for the engine bench (review it
 Open:
 - The top's buffer depth bound rests partly on a timing estimate (see the interface specification's buffer depth
   section), and the deepest fill that a search of top traffic found is four codewords in one engine.
-- `make signoff` takes two and three quarter to three and a half hours at eight threads (167 minutes in r12, 202 in
-  r11), most of it in the top's sign-off run (DRC and mutants).
+- `make signoff` takes two and a half to three and a half hours at eight threads (140 minutes in r14, 167 in r12,
+  202 in r11), most of it in the top's sign-off run (DRC and mutants).
+- The top's fast-corner hold slack is +0.015 ns in sign-off and flat timing, into the ring SRAM's data input
+  `A_DIN[14]`. The ECO applies its 0.1 ns hold margin only in a repair round, and it runs a round only where setup,
+  hold, slew or load misses. The top had none on its extracted wires, so no delay cell went in (r12 had 53).
+- After its antenna round the top's ECO counts two slew or load misses on its own extracted wires, and it ends
+  there, because a second round runs only after a repair. The sign-off command's electrical check finds none (worst
+  slew 0.582 ns against 0.595 ns at a reorder bank's data input, worst load 280 fF against 300 fF).
+- The spare flops sit on the clock tree, so they cost clock-tree power whether used or not (above).
 - The long `corrected` bench run, which kills the bit-18 counter mutant, is not one of the sign-off runs.
 - The buffer monitor runs only in the project's own bench builds (`make bench-engine`, `make bench-top`, both in
   `make test`), because the sign-off command's bench may not reach inside the design. The sign-off bench sees
   bank 1 only through the data and `cw_slots_free` at the engine's pins.
+
+## Spare cells
+
+Both levels carry spare cells in their base layers, ready for a fix that changes only metal and vias. Each group
+holds two scan flops with reset, three NAND2, three NOR2, two AND2, two OR2, two XOR2, two MUX2, three inverters, a
+buffer and five tie-low cells that hold its 36 inputs low. The groups sit among the control units' cells, and every
+cell of those units lies within 400 um of a group, the reach that a fix can span at the slow corner with 1.5 ns of
+slack (the design plan's spare cells section derives the mix, the reach and the count).
+
+| Level | Groups | Spare cells | Area | Share of placed cells | Units |
+|---|---|---|---|---|---|
+| `bchd_engine` | 18 | 450 | 6,009 um2 | 2.3% | input 2, buffer 3, solver 3, BM 3, Chien control 3, output 3, syndrome 1 |
+| `bchd` | 17 | 425 | 5,675 um2 | 2.7% | distributor 3, reorder 5, ring 2, registers 3 (2 on `axi_clk`), ingress 1, egress 3 |
+
+The spares go in during placement (`flow/lib/spares.tcl`, with each level's mix and units in
+`flow/<level>/spares.tcl`), after global placement and before the scan chains are stitched. They are fixed, the
+gates and ties are dont_touch, and the flops are on their unit's clock and reset and on the scan chains. Every
+stage from placement on checks each group and stops on any change. Instances are named
+`spare_<unit>_<n>_<kind><i>`, so an ECO's frozen-layer check can match them as `spare_*`. The spares raised the
+engine's utilization from 52.3% to 52.8% (with scan flops, before repair), within the 52% +-2 window, so the
+planned count fits. `make pictures` also draws each level with the groups marked (`runs/img/r13_engine_spares.png`,
+`runs/img/r13_block_spares.png`). Figures are from r14, equal to r13's.
+
+The spares cost 0.64 mW in each engine (the spare flops 0.18 mW and 21 more clock-tree leaves that reach them
+0.53 mW, from r13's per-instance power) and 3.29 mW in the whole block. A metal-only trial on a copy of r13's
+routed engine wired one spare buffer into a register's input, and the sign-off command's frozen-layer, logic,
+routing, timing, DRC and LVS checks passed on the result (`runs/r13_spare_cells.rst`). The traps it met are listed
+there. One of them stands for the next ECO: the flow's group check reports a used spare as untied, so an ECO that
+runs through the flow's stages must first give that check the list of spares it used.
 
 ## Tools
 
@@ -97,7 +137,7 @@ Open:
 | `make bench-engine`, `make bench-top` | the benches built with the buffer monitor bound into every engine's codeword buffer, which the sign-off command's bench may not reach; at the top it fails a run in which an engine takes buffer slot 4 or above |
 | `make signoff THREADS=8` | rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs the sign-off command on each, then the project's own checks and the scan shift simulation |
 | `make handoff` | collects the hand-off views of both levels under `build/handoff/` (listed in the integration notes) |
-| `make pictures` | draws the final layouts of both levels |
+| `make pictures` | draws the final layouts of both levels, and each again with its spare groups marked |
 | `make bench-top BENCH_TOP_RUNS=corrected` | the long run that takes every engine's corrected-bit counter past 2^18 (about 17 minutes), kept off the sign-off runs |
 
 ### Test time
@@ -122,7 +162,8 @@ buffer monitor.
 | all | 1,797 | 1,110 | |
 
 A second lane run, of `006d317` with nothing else on the machine, passed in 987 s (function checks of the top 735 s,
-top bench with the monitor 705 s).
+top bench with the monitor 705 s). The lane run of `1457526` (release 1.2), beside the engine's build of r14 and at
+a lower priority than it, passed in 997 s (function checks of the top 756 s, top bench with the monitor 732 s).
 
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
@@ -134,15 +175,15 @@ check reads N/A.
 
 The stages of the physical flow are floorplan, scan, grid, place (with scan stitching), clock, repair, route, eco and
 final, one database each under `build/<level>/`. Each level keeps its settings by stage in `flow/<level>/`: `setup.tcl`,
-`floorplan.tcl`, `grid.tcl`, `clock.tcl` (the tree's cells, fanout limit and the buffers that hang the macros and
+`floorplan.tcl`, `grid.tcl`, `spares.tcl` (the spare group's mix and the units that get groups), `clock.tcl` (the tree's cells, fanout limit and the buffers that hang the macros and
 engines on it) and `eco.tcl` (what the ECO may repair, its margins and cells). The scripts in `flow/lib/` hold the
 procedures and the commands of each stage. A stage reruns when the content of its inputs changes. The ECO repairs
-timing and design rules on the extracted wires and routes only the nets it changed, in up to two rounds.
+timing and design rules on the extracted wires and routes only the nets it changed, in up to two rounds. The spare
+groups go in during the place stage, after global placement, and every later stage checks them.
 
 ## Surviving mutants
 
-These are the survivors of the sign-off command's mutant check in r12 (and in the CI run of `b94faeb`), the same as
-in r11. The design plan's verification section gives the argument for each one in full.
+These are the survivors of the sign-off command's mutant check in r14, the same as in r11 and r12. The design plan's verification section gives the argument for each one in full.
 
 | Level | Mutant | Test or argument |
 |---|---|---|
@@ -159,15 +200,33 @@ traces matched the real RTL's cycle for cycle over the engine's bench runs as th
 
 ## Repeated code
 
-`duplicates` lists 160 pairs of places in 92 files. Most are the port lists and declarations of a module repeated
+`duplicates` lists 161 pairs of places in 96 files. Most are the port lists and declarations of a module repeated
 where it is instantiated (testbenches, the four-state check, the top), and the assertion block that each engine unit
 carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
 repeat their message definitions because the language has no include. The RTL has been frozen since before these
-were counted, so they stay. The two levels' `clock.tcl` and `eco.tcl` repeat their settings, because each level
-keeps its own even where the values agree. Engine run `test=bank1` repeats a seven-line fill of fresh clean records
+were counted, so they stay. The two levels' `clock.tcl`, `eco.tcl` and `spares.tcl` repeat their settings (in
+`spares.tcl` the group's mix, tie cell and reach), because each level keeps its own even where the values agree. Engine run `test=bank1` repeats a seven-line fill of fresh clean records
 once. In the top bench, the new case for accesses around a core reset repeats ten lines of the
 older case for accesses around resets of either domain (offer, wait and take). They were left apart, since the release and sign-off runs
 used the bench as it is.
+
+## Release 1.2
+
+Release 1.2 is run r14 (`runs/r14_release_1_2.rst`), from commit `1457526`. Both levels are signed off.
+
+1. `make signoff THREADS=8` from a fresh clone of `1457526` with an empty build folder built the engine to GDS and
+   its views, signed it off, built the top on those views, signed it off, and ran the project's checks and the scan
+   shift simulation. Every step passed, in 140 minutes.
+2. `signoff run --release` ran at both levels on the same build, each with its own out folder: SIGNOFF PASS for
+   `bchd_engine` and for `bchd`.
+3. `make handoff` collected the hand-off views, 32 files, with the withdrawn-macro check clean on each.
+
+Release 1.2 adds the spare cell groups to release 1.1 (the flow's `spares.tcl` files, the checks' spare results and
+the plan's spare cells section) and the record renewed from r13. No RTL file changed. Later commits change only the
+README, the documents and the run records.
+
+Release 1.1 stays buildable from its own commit: a fresh clone checked out at `b94faeb`, an empty build folder, and
+`make signoff THREADS=8`, then `make handoff`, rebuild it (r12).
 
 ## Release 1.1
 
@@ -182,6 +241,5 @@ Release 1.1 is run r12 (`runs/r12_release_1_1.rst`), from commit `b94faeb`. Both
 
 Release 1.1 adds to the signed-off build of r11 (`runs/r11_signoff_pass.rst`, from `c956c56`) the bank 1 runs, the
 buffer depth bound and monitor, each level's clock and ECO files and the faster `make test`. No RTL file changed, and
-the final layouts of both levels are r11's. Later commits change only the README, the documents and the run
-records. Release 1.0 (r10, `runs/r10_release_1_0.rst`) was not signed off: the top failed on a fast-corner hold
+the final layouts of both levels are r11's. Release 1.0 (r10, `runs/r10_release_1_0.rst`) was not signed off: the top failed on a fast-corner hold
 miss of 0.024 ns and one SRAM output load, which the ECO's two later steps closed in r11.
