@@ -122,6 +122,10 @@ The project's checks
 - ``check-withdrawn-final``: clean. ``scan-sim``: the engine's two chains and the top's eight chains through the
   engines and two of its own.
 
+The record was then renewed from this build with ``signoff run --only
+size,placement,routing,slack,power,exceptions,constrained --record`` at each level (13:05 to 13:18). The file came out
+byte for byte as committed from r13, so ``runs/signoff.csv`` holds r14's figures with no change.
+
 After the build, the top's merged GDS (engines included) was run by hand through the stricter copy of the kit's
 antenna deck that credits only a diode on the net, as for r11: no violation, in 15 minutes from 12:18.
 
