@@ -16,8 +16,8 @@ r14, `runs/r14_release_1_2.rst`).
 ## Targets and results
 
 Results are from run r14 (release 1.2), a clean checkout of `1457526` built and signed off by
-`make signoff THREADS=8`. Every figure equals that of r13, the first build with spares, from which the record was
-renewed.
+`make signoff THREADS=8`. Every sign-off figure and every figure of the project's checks that r13's record gives
+equals r13's (r13 was the first build with spares, and the record was renewed from it).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
