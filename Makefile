@@ -15,7 +15,8 @@ ifeq ($(wildcard $(BUILD)),)
 $(shell mkdir -p $(BUILD_ROOT) && ln -sfn $$(mktemp -d $(BUILD_ROOT)/build.XXXXXX) $(BUILD))
 endif
 
-include $(wildcard mk/*.mk)
+# The ECO's rules name the others' files and settings, so they come last
+include $(filter-out mk/eco.mk,$(wildcard mk/*.mk)) mk/eco.mk
 
 help:
 	@echo "targets: test model-test cases model kit kit-test synth place final engine-views check-floorplan bench-engine bench-top early function coverage xcheck signoff handoff checks checks-selftest scan-sim scan-sim-selftest"

@@ -6,7 +6,8 @@ area and pin counts against the floorplan, budgets across boundaries and corners
 hazards of the design itself. A second reading of the plan and the requirements added R11 to R15. R16 came from the
 first synthesis and changes the plan's BM. A later reading of the plan with it, by a reader outside the work, added
 R17 and R18. R19 came from a claim in the README of the first signed-off build, tested with a slot monitor
-in the benches. Each finding is kept with its failing case, the fix now in the plan and the specification, and the test
+in the benches. R20 came from the change request for release 1.3, on how the buffer manager handles an uncorrectable
+sector. Each finding is kept with its failing case, the fix now in the plan and the specification, and the test
 or run that covers it. A finding stays open until its test or run has landed and passed.
 
 Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.sv``, named by their plusargs.
@@ -175,3 +176,19 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
        0, on scratch copies), the buffer monitor in ``make bench-engine`` and ``make bench-top`` (seen failing on
        a run held to all seven slots that stops at six, and on a scratch copy whose distributor ignores full-path
        work), top run ``test=deep_buffer``, and run r12.
+   * - R20
+     - Release 1.2, as its interface specification states, sets ``out_refresh`` and ``IRQ_STATUS`` bit 1 for every
+       uncorrectable sector (error count 15), malformed frames included, while the refresh threshold is not zero.
+       At the reset threshold of 8 an uncorrectable sector raises both. The buffer manager, which re-reads an
+       uncorrectable sector with other read levels, then also schedules a refresh of the page that it is about to
+       retry, and firmware counts the sector twice.
+     - serious
+     - Release 1.3 sets ``out_refresh`` and ``IRQ_STATUS`` bit 1 only for a correctable sector whose error count is
+       at least a threshold other than zero, from the one decision at the ring's status write. ``UNCORRECTABLE_e``,
+       ``IRQ_STATUS`` bit 0 and the malformed-frame rule are unchanged, and thresholds 13 to 15 now flag no sector.
+       The fix is a metal-only ECO of the release 1.2 top from its spare cells, and the release 1.2 design stays
+       buildable unchanged. The RTL, testbench and interface changes are kept as patches in ``eco/``. The interface
+       specification's Egress and Registers sections give the rule of each release and its cases.
+     - Top run ``test=refresh_rule``, new in release 1.3, with uncorrectable, malformed and correctable sectors at
+       thresholds 0, 1, 12, 13 and 15, and threshold changes while sectors are in flight. The sign-off
+       configuration ``bchd_eco1`` runs it on the patched RTL and on the ECO's netlist.

@@ -13,7 +13,7 @@ signoff-top: final-top
 # Every step runs even when one before it fails, and the target fails if any did
 signoff:
 	@status=0; \
-	for step in signoff-engine signoff-top checks scan-sim; do \
+	for step in signoff-engine signoff-top checks scan-sim signoff-eco1 checks-eco1 scan-sim-eco1; do \
 		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAIL"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: all steps passed"; else echo "signoff: FAIL"; fi; \
