@@ -39,7 +39,7 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=full_path", "+test=stalls", "+test=core_reset", "+test=axi_reset", "+test=registers",
                  "+test=errors", "+test=random +seed=1", "+test=random +seed=2", "+test=ordering", "+test=long",
-                 "+test=deep_buffer", "+test=refresh_rule"]
+                 "+test=deep_buffer"]
   },
   "spec": "build/bchd_eco1/src/doc/interface.rst",
   "model": "model/bch.py",

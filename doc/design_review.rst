@@ -190,5 +190,7 @@ Engine runs are those of ``tb/engine_tb.sv`` and top runs those of ``tb/bchd_tb.
        buildable unchanged. The RTL, testbench and interface changes are kept as patches in ``eco/``. The interface
        specification's Egress and Registers sections give the rule of each release and its cases.
      - Top run ``test=refresh_rule``, new in release 1.3, with uncorrectable, malformed and correctable sectors at
-       thresholds 0, 1, 12, 13 and 15, and threshold changes while sectors are in flight. The sign-off
-       configuration ``bchd_eco1`` runs it on the patched RTL and on the ECO's netlist.
+       thresholds 0, 1, 12, 13 and 15, and threshold changes while sectors are in flight. Run ``test=errors`` runs
+       the same cases after its own, since the sign-off bench takes at most 12 runs, so the sign-off configuration
+       ``bchd_eco1`` runs them on the patched RTL and on the ECO's netlists. On release 1.2's RTL and netlists the
+       patched bench fails (``make eco1-on-release12``).

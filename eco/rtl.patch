@@ -5,7 +5,7 @@
    assign slot_offset = record_slot - head_sequence[3:0];
    assign record_sequence = head_sequence + {4'd0, slot_offset};
 -  assign record_refresh = refresh_threshold != 4'd0 && (record_uncorrectable || record_count >= refresh_threshold);
-+  // From release 1.3 an uncorrectable sector is retried, not refreshed
++  // An uncorrectable sector is retried by the buffer manager, never refreshed
 +  assign record_refresh = refresh_threshold != 4'd0 && !record_uncorrectable && record_count >= refresh_threshold;
  
    always_ff @(posedge clk or negedge rst_n)

@@ -69,6 +69,21 @@ $(ECO1_DIR)/views/bchd_%.lib: $(ECO1_FINAL)/final.odb flow/lib/views.tcl flow/li
 		ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) $(OPENROAD) -no_init -exit flow/lib/views.tcl 2>&1 | tee $(@D)/views_$*.log
 	scripts/check_withdrawn.sh $@ || { rm -f $@; exit 1; }
 
+# The patched bench with the buffer monitor, every run and the refresh run on its own, on the patched RTL
+ECO1_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+
+eco1-bench: $(ECO1_SRC)/patched
+	$(MAKE) --no-print-directory bench-top BENCH_TOP_DIR=$(ECO1_DIR)/bench BENCH_TOP_RTL="$(ECO1_BENCH_RTL)" \
+		BENCH_TOP_TB="$(ECO1_SRC)/tb/bchd_tb.sv tb/buffer_monitor.sv" BENCH_TOP_RUNS="$(BENCH_TOP_RUNS) refresh_rule"
+
+# The patched bench on release 1.2's RTL and on its synthesized and final netlists, by the sign-off command's bench
+# and gate-level simulation: the refresh expectation must fail in each
+ECO1_ON_RELEASE12 := $(SIGNOFF_OUT)/$(ECO1)-on-release12
+eco1-on-release12: $(ECO1_SRC)/patched
+	-$(SIGNOFF) run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only bench,gatesim -D design=$(ECO1)_on_release12 \
+		-D layout=bchd --out $(ECO1_ON_RELEASE12)
+	$(PYTHON) scripts/expect_refresh_miss.py $(ECO1_ON_RELEASE12)/report.json
+
 eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_DIR)/synth/synth.v
 eco1: $(ECO1_FINAL)/final.odb $(ECO1_FINAL)/final.gds eco1-synth
@@ -119,7 +134,8 @@ handoff-eco1: $(ECO1_FINAL)/final.odb $(ECO1_FINAL)/final.gds $(ECO1_DIR)/views/
 	scripts/check_withdrawn.sh $$(find $(ECO1_HANDOFF) -type f | sort)
 	@ls -lR $(ECO1_HANDOFF)
 
-.PHONY: eco1 eco1-src eco1-synth eco1-picture signoff-eco1 checks-eco1 scan-sim-eco1 handoff-eco1
+.PHONY: eco1 eco1-src eco1-synth eco1-picture signoff-eco1 checks-eco1 scan-sim-eco1 handoff-eco1 eco1-bench \
+	eco1-on-release12
 
 # Mask layers that the ECO changed, from the two GDS files
 ECO1_LAYERS := $(ECO1_CHECKS)/gds_layers

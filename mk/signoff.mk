@@ -1,5 +1,6 @@
 # Sign-off of both levels from a clean checkout, outside CI: the engine to GDS and its
-# views, its sign-off run, then the top on those views, its run, and the own checks
+# views, its sign-off run, then the top on those views, its run, and the own checks.
+# Then release 1.3: the ECO of the routed top, its sign-off run and the same checks on it.
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?=
@@ -13,7 +14,8 @@ signoff-top: final-top
 # Every step runs even when one before it fails, and the target fails if any did
 signoff:
 	@status=0; \
-	for step in signoff-engine signoff-top checks scan-sim signoff-eco1 checks-eco1 scan-sim-eco1; do \
+	for step in signoff-engine signoff-top checks scan-sim signoff-eco1 checks-eco1 scan-sim-eco1 eco1-on-release12 \
+		check-gds-layers-selftest; do \
 		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAIL"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: all steps passed"; else echo "signoff: FAIL"; fi; \

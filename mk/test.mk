@@ -1,19 +1,20 @@
-# The README's test command: function sign-off of both levels with coverage, both benches with the buffer
-# monitor, the four-state check, the engine through global placement, early sign-off of both levels and the floorplan
-# check
+# The README's test command: function sign-off of both levels with coverage, release 1.3's patched bench, both
+# benches with the buffer monitor, the four-state check, the engine through global placement, early sign-off of both
+# levels and the floorplan check
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= $(THREADS)
 
 # Three lanes side by side, 14 threads in all. The top's bench and mutants under the sign-off command take about
-# half of the work and get a lane of their own, the top bench with the buffer monitor (a two-job build) gets another,
-# and every other step runs one after another in the third.
+# half of the work and get a lane of their own, the top bench with the buffer monitor (a two-job build) and the
+# sign-off command's bench on release 1.3's patched copy get another, and every other step runs one after another in
+# the third.
 TEST_TOP_JOBS ?= 8
 TEST_BENCH_JOBS ?= 2
 TEST_REST_JOBS ?= 4
 TEST_TOP_STEPS := function-top
-TEST_BENCH_STEPS := bench-top
+TEST_BENCH_STEPS := bench-top function-eco1
 TEST_REST_STEPS := model-test kit-test function-engine bench-engine coverage xcheck xcheck-selftest early check-floorplan-engine
 
 # Each step's time goes to the lane's log, and a failed step does not stop the lane
@@ -65,6 +66,11 @@ function-top:
 	$(SIGNOFF) run signoff/bchd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 		--out $(CI_OUT)/bchd-function
 
+# Release 1.3's patched RTL and bench, applied to a copy; its mutants run in make signoff
+function-eco1: eco1-src
+	$(SIGNOFF) run signoff/bchd_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+		--out $(CI_OUT)/bchd_eco1-function
+
 early: place-engine synth-top
 	$(SIGNOFF) run signoff/bchd_engine.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bchd_engine/place.odb \
 		--out $(CI_OUT)/bchd_engine-early
@@ -74,4 +80,5 @@ early: place-engine synth-top
 check-floorplan-engine: place-engine
 	$(call check_floorplan,bchd_engine)
 
-.PHONY: test test-lane-top test-lane-bench test-lane-rest function function-engine function-top early check-floorplan-engine
+.PHONY: test test-lane-top test-lane-bench test-lane-rest function function-engine function-top function-eco1 early \
+	check-floorplan-engine

@@ -1,14 +1,20 @@
 include = "signoff/bchd.limits.toml"
-design = "designs/bchd_eco1.json"
+design = "designs/$design.json"
 
 # axi_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
 
-# The ECO's database and netlists; synth is the patched RTL, synthesised as the top is
+# The ECO's database and netlists; synth is the patched RTL, synthesised as the top is. With
+# -D design=bchd_eco1_on_release12 -D layout=bchd the patched bench runs on release 1.2's RTL and netlists instead,
+# where its refresh cases must fail.
+[vars]
+design = "bchd_eco1"
+layout = "bchd_eco1"
+
 [files]
-synth = "build/bchd_eco1/synth/synth.v"
-odb = "build/bchd_eco1/final/final.odb"
-gds = "build/bchd_eco1/final/final.gds"
+synth = "build/$layout/synth/synth.v"
+odb = "build/$layout/final/final.odb"
+gds = "build/$layout/final/final.gds"
 
 # A metal-only change: release 1.2's cells stay where they are, and only wires and vias change
 [frozen]
