@@ -152,6 +152,12 @@ constraints and pin order, under ``build/handoff/<level>/`` (``bchd`` and ``bchd
 withdrawn-macro check on every file it collects. The views of release 1.2 were made so in run r14, in which
 every check of the sign-off command passed at both levels, as they were for release 1.1 in r12.
 
+Release 1.3 changes only the top, by a metal-only ECO of release 1.2's routed database. ``make handoff-eco1``
+collects the top's views of release 1.3 under ``build/handoff/bchd_eco1/``, made in the same way from the ECO's
+database and named as the top's (``bchd.gds`` and so on). The engine's views are release 1.2's. A chip that already
+holds release 1.2 takes release 1.3 as new Metal1 to Metal5 and Via1 to Via4 masks of the top. The top's ports,
+pins and outline do not change.
+
 ==========  =========================  ===============================================================================
 View        Files                      How it is made
 ==========  =========================  ===============================================================================

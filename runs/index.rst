@@ -37,6 +37,9 @@ r13    spare cells             bchd_engine  sign-off        +0.348    0         
 r13    spare cells             bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
 r14    release 1.2             bchd_engine  sign-off        +0.348    0         +0.037   0         clean  354,706 um2
 r14    release 1.2             bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
+r15    release 1.3             bchd_engine  sign-off        +0.348    0         +0.037   0         clean  354,706 um2
+r15    release 1.3             bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
+r15    release 1.3             bchd_eco1    sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed
@@ -46,3 +49,7 @@ flow's own, from its SPEF at the slow corner (setup) and every corner (hold), an
 r13's sign-off runs failed only the record check (and at the top the levels check, which reads the engine's
 verdict), since the spares moved cell area and power past 2% of r12's figures. The record was renewed from r13, and
 r14 passed against it.
+
+In r15, ``bchd_engine`` and ``bchd`` are release 1.2's levels rebuilt by the same ``make signoff``, and
+``bchd_eco1`` is the top after release 1.3's metal-only ECO, which moves none of the top's worst slacks (the changed
+path's own slack is in the record).

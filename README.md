@@ -8,16 +8,19 @@ with in-line correction. The block runs at 115 MHz on IHP SG13G2 with 13 two-por
 
 ![The block after routing (r13, the same layout as release 1.2's r14): four engines along the north edge, the top's channel below them, and the ring and the four reorder banks along the south edge](runs/img/r13_block_final.png)
 
-Release 1.2 is commit `1457526`, and both of its levels are signed off with spare cells in their base layers. One
-`make signoff THREADS=8` from a clean checkout of it gave SIGNOFF PASS for `bchd_engine` and for `bchd`, and every
-project check passed. The sign-off command's release run (`--release`) passed at both levels on the same build (run
-r14, `runs/r14_release_1_2.rst`).
+Release 1.3 is commit `c5dea05`. It changes one rule at the top (an uncorrectable sector no longer raises
+`out_refresh`) by a metal-only ECO of release 1.2's routed top, which wires one of release 1.2's spare cells and
+changes no cell. One `make signoff THREADS=8` from a clean checkout of it rebuilt release 1.2's two levels, ran the
+ECO and gave SIGNOFF PASS for `bchd_engine`, `bchd` and the ECO'd top `bchd_eco1`, and every project check passed.
+The sign-off command's release run (`--release`) passed on `bchd_eco1` (run r15, `runs/r15_release_1_3.rst`).
+Release 1.2 (`1457526`, run r14) is the same design without the ECO.
 
 ## Targets and results
 
-Results are from run r14 (release 1.2), a clean checkout of `1457526` built and signed off by
-`make signoff THREADS=8`. Every sign-off figure and every figure of the project's checks that r13's record gives
-equals r13's (r13 was the first build with spares, and the record was renewed from it).
+Results are from run r15 (release 1.3), a clean checkout of `c5dea05` built and signed off by
+`make signoff THREADS=8`. The engine and release 1.2's top are rebuilt there with every figure equal to r14's, and
+the top's figures below are those of the ECO'd top `bchd_eco1` where they differ. The ECO's own targets follow the
+main table.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -42,6 +45,22 @@ equals r13's (r13 was the first build with spares, and the record was renewed fr
 | Coverage, lines and branches | 90% | engine 100% and 100%, top 99.8% and 99.1% | sign-off |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | engine 28 of 30 and 19 of 20, top 27 of 30 and 19 of 20 | sign-off |
 | Withdrawn 1024x32 macro | named nowhere, a build that asks for it fails | every final netlist, database, view and GDS of both levels clean, and the kit test passes |  `check-withdrawn-final`, `make kit-test` in CI |
+
+Release 1.3's ECO has targets of its own, set as goals in `signoff/bchd_eco1.toml` with their reasons, and checks of
+its own:
+
+| Target | Limit | Result (r15) | Source |
+|---|---|---|---|
+| Cells added, removed, resized or moved | none | none | `bchd_eco1` sign-off `frozen` and goals |
+| Placed cells of the top | release 1.2's 15,743 | 15,743 | `bchd_eco1` goal |
+| Nets routed again | the 4 that the ECO touches | 4 | `bchd_eco1` goal |
+| Base layers, ports, pins, outline | as release 1.2's | unchanged | `bchd_eco1` sign-off `frozen` |
+| Spare cells used | release 1.2's spares only | one MUX2 (`spare_regs_axi_2_mux0`), two tie connections cut | ECO stage, the flow's spare check given the used spares |
+| Changed masks | metal and via only | Metal1 to Metal5 and Via1 to Via4 (9 of 13), TopVia1 to TopMetal2 and every base layer unchanged | `check-gds-layers-eco1` |
+| Changed path into the refresh flag | at least 0 | setup +1.529 to +1.009 ns (slow), hold +0.411 to +0.572 ns (fast) | ECO stage, the flow's extracted wires |
+| Top setup, hold, power after the ECO | at least 0 | +0.710 ns, +0.015 ns (fast), 67.52 mW, each as release 1.2's | `bchd_eco1` sign-off |
+| Patched bench on release 1.2 | fails | fails on release 1.2's RTL and on its synthesized and final netlists (10 of 12 runs miss `out_refresh`) | `make eco1-on-release12` |
+| Patched bench on release 1.3 | passes | 12 runs pass on the patched RTL, its synthesized netlist and the ECO's netlist | `bchd_eco1` sign-off `bench`, `gatesim` |
 
 ## What is closed and what is open
 
@@ -69,11 +88,20 @@ codeword. The interface specification bounds an engine there to four codewords w
 formal proof, and the buffer monitor of `make bench-top` fails any run that breaks the bound. The earlier claim that
 bank 1 was never used in any bench run was wrong for the engine bench (review item R19).
 
+Release 1.3 closes review item R20: from it on, an uncorrectable sector (a malformed frame included) no longer
+raises `out_refresh` or `IRQ_STATUS` bit 1, so the buffer manager does not schedule a refresh of a page that it is
+about to retry. The change is a metal-only ECO of release 1.2's routed top from one of its spare cells, signed off as
+`bchd_eco1` (see Release 1.3 below).
+
 Open:
+- Release 1.3's ECO reroutes each net that it touches from end to end, so the uncorrectable bit's net, which runs on
+  Metal5 to the ring SRAM, changes the Metal5 and Via4 masks too. Keeping the untouched part of each wire and adding
+  only the new branches would leave fewer masks to remake. The stage does not do that.
 - The top's buffer depth bound rests partly on a timing estimate (see the interface specification's buffer depth
   section), and the deepest fill that a search of top traffic found is four codewords in one engine.
-- `make signoff` takes two and a half to three and a half hours at eight threads (140 minutes in r14, 167 in r12,
-  202 in r11), most of it in the top's sign-off run (DRC and mutants).
+- `make signoff` takes one and a half to three and a half hours at eight threads (101 minutes in r15, ECO and its
+  sign-off included, on the build machine that replaced r14's; 140 in r14, 167 in r12, 202 in r11), most of it in the
+  top's sign-off runs (DRC and mutants).
 - The top's fast-corner hold slack is +0.015 ns in sign-off and flat timing, into the ring SRAM's data input
   `A_DIN[14]`. The ECO applies its 0.1 ns hold margin only in a repair round, and it runs a round only where setup,
   hold, slew or load misses. The top had none on its extracted wires, so no delay cell went in (r12 had 53).
@@ -112,14 +140,15 @@ The spares cost 0.64 mW in each engine (the spare flops 0.18 mW and 21 more cloc
 0.53 mW, from r13's per-instance power) and 3.29 mW in the whole block. A metal-only trial on a copy of r13's
 routed engine wired one spare buffer into a register's input, and the sign-off command's frozen-layer, logic,
 routing, timing, DRC and LVS checks passed on the result (`runs/r13_spare_cells.rst`). The traps it met are listed
-there. One of them stands for the next ECO: the flow's group check reports a used spare as untied, so an ECO that
-runs through the flow's stages must first give that check the list of spares it used.
+there. One of them applied to release 1.3's ECO: the flow's group check reports a used spare as untied, so the ECO
+stage runs that check and requires it to report exactly the spare inputs that the ECO took off their ties.
 
 ## Tools
 
 | Tool | Used for |
 |---|---|
-| `signoff`, the installed sign-off command | judges both levels (`signoff/bchd_engine.toml`, `signoff/bchd.toml`), and only its SIGNOFF PASS counts as signed off |
+| `signoff`, the installed sign-off command | judges both levels and the ECO'd top (`signoff/bchd_engine.toml`, `signoff/bchd.toml`, `signoff/bchd_eco1.toml`), and only its SIGNOFF PASS counts as signed off |
+| GNU patch | applies release 1.3's patches in `eco/` to a copy of the sources |
 | yosys with read_slang | synthesis |
 | OpenROAD and OpenSTA | floorplan to GDS, views, flat timing |
 | Verilator | the testbenches and the scan shift simulation |
@@ -133,9 +162,14 @@ runs through the flow's stages must first give that check the list of spares it 
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at both levels, both benches with the buffer monitor, coverage, the four-state reset check and its self-test, the engine through global placement, the command's early checks of both levels, and the floorplan check of the placed engine, in three lanes side by side on 14 threads |
+| `make test` | CI: the model's self-checks, the kit test, the sign-off command's lock, design, bench and mutant checks at both levels, its lock, design and bench checks of `bchd_eco1` on the patched copy, both benches with the buffer monitor, coverage, the four-state reset check and its self-test, the engine through global placement, the command's early checks of both levels, and the floorplan check of the placed engine, in three lanes side by side on 14 threads |
 | `make bench-engine`, `make bench-top` | the benches built with the buffer monitor bound into every engine's codeword buffer, which the sign-off command's bench may not reach; at the top it fails a run in which an engine takes buffer slot 4 or above |
-| `make signoff THREADS=8` | rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs the sign-off command on each, then the project's own checks and the scan shift simulation |
+| `make signoff THREADS=8` | rebuilds both levels from a clean checkout to GDS (the engine first, then the top on the engine's views), runs the sign-off command on each, then the project's own checks and the scan shift simulation; then release 1.3: the ECO stage, the sign-off of `bchd_eco1`, the same checks on it, the by-layer GDS comparison and `make eco1-on-release12` |
+| `make eco1` | release 1.3's ECO on release 1.2's routed top, with the patched copy of the sources under `build/bchd_eco1/src` and its synthesis (`make eco1-src`, `make eco1-synth`) |
+| `make signoff-eco1`, `make checks-eco1`, `make scan-sim-eco1` | the sign-off command, the project's checks (with `check-gds-layers-eco1`) and the scan shift on the ECO'd top |
+| `make eco1-on-release12` | the patched bench on release 1.2's RTL and netlists by the sign-off command, which must miss `out_refresh` there |
+| `make eco1-bench` | the patched bench with the buffer monitor on the patched RTL, `test=refresh_rule` as a run of its own included |
+| `make handoff-eco1`, `make eco1-picture` | the hand-off views of the ECO'd top under `build/handoff/bchd_eco1/`, and the close-up of the ECO |
 | `make handoff` | collects the hand-off views of both levels under `build/handoff/` (listed in the integration notes) |
 | `make pictures` | draws the final layouts of both levels, and each again with its spare groups marked |
 | `make bench-top BENCH_TOP_RUNS=corrected` | the long run that takes every engine's corrected-bit counter past 2^18 (about 17 minutes), kept off the sign-off runs |
@@ -164,6 +198,11 @@ buffer monitor.
 A second lane run, of `006d317` with nothing else on the machine, passed in 987 s (function checks of the top 735 s,
 top bench with the monitor 705 s). The lane run of `1457526` (release 1.2), beside the engine's build of r14 and at
 a lower priority than it, passed in 997 s (function checks of the top 756 s, top bench with the monitor 732 s).
+
+A lane run of `c5dea05` (release 1.3), beside the engine's build of a first r15 run that was later lost with its
+machine, and at a lower priority than it, passed in 721 s. The lane with the top bench now also runs the sign-off command's bench checks of `bchd_eco1` on the patched
+copy (175 s after the top bench's 545 s). The mutants of the patched RTL run in `make signoff` only, in the
+`bchd_eco1` sign-off run.
 
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
@@ -200,7 +239,8 @@ traces matched the real RTL's cycle for cycle over the engine's bench runs as th
 
 ## Repeated code
 
-`duplicates` lists 161 pairs of places in 96 files. Most are the port lists and declarations of a module repeated
+`duplicates` lists 161 pairs of places in 96 files (counted before release 1.3, which adds one: the close-up
+picture script `flow/lib/eco_image.py` repeats the layout set-up of `flow/lib/image.py`). Most are the port lists and declarations of a module repeated
 where it is instantiated (testbenches, the four-state check, the top), and the assertion block that each engine unit
 carries for its own reset. The two SRAM wrappers differ only in the macro they wrap, and the two Murphi models
 repeat their message definitions because the language has no include. The RTL has been frozen since before these
@@ -209,6 +249,45 @@ were counted, so they stay. The two levels' `clock.tcl`, `eco.tcl` and `spares.t
 once. In the top bench, the new case for accesses around a core reset repeats ten lines of the
 older case for accesses around resets of either domain (offer, wait and take). They were left apart, since the release and sign-off runs
 used the bench as it is.
+
+## Release 1.3
+
+Release 1.3 is run r15 (`runs/r15_release_1_3.rst`), from commit `c5dea05`. `bchd_engine`, `bchd` (release 1.2's
+top, rebuilt) and `bchd_eco1` (the ECO'd top, which is release 1.3's top) are signed off.
+
+The change request: an uncorrectable sector (error count 15, a malformed frame included) raised `out_refresh` and
+`IRQ_STATUS` bit 1 whenever the refresh threshold was not zero, so the buffer manager scheduled a refresh of a page
+that it was about to read again with other read levels, and firmware counted the sector twice. From release 1.3 on,
+`out_refresh` is set when the threshold is not zero, the sector is correctable and its error count is at least the
+threshold, and `IRQ_STATUS` bit 1 follows the same decision. `UNCORRECTABLE_e`, `IRQ_STATUS` bit 0 and the
+malformed-frame rule do not change. The interface specification's patch (`eco/interface.patch`) gives both
+releases' rules and the cases of threshold 0, thresholds 13 to 15, a malformed frame, and a threshold write or an
+`axi_clk` reset between the status write and the egress (review item R20).
+
+How it is made: the RTL, the top testbench and the interface specification in the repository stay release 1.2's,
+so that make still rebuilds release 1.2's databases. Their changes are patches in `eco/` that make applies to a copy
+under `build/bchd_eco1/src`. The ECO stage (`make eco1`, `flow/bchd/eco1.tcl`) reads release 1.2's routed top with
+its sign-off parasitics, finds the refresh-flag and uncorrectable registers by their RTL names, takes the nearest
+free MUX2 spare (`spare_regs_axi_2_mux0`, 122 um from the flag register), cuts its select and A0 inputs off their
+tie cell, wires it as `flag && !uncorrectable`, and routes the four touched nets again by incremental global and
+detailed route. No cell is added, removed, moved or resized, no diode or delay cell goes in, and `bchd_engine` does
+not change. The changed masks are Metal1 to Metal5 and Via1 to Via4 (nine of thirteen metal and via masks), from the
+by-layer comparison of the two GDS files. Every base layer and TopVia1 to TopMetal2 are unchanged.
+
+1. `make signoff THREADS=8` from a fresh clone of `c5dea05` with an empty build folder rebuilt release 1.2's engine
+   and top, signed both off, ran the project's checks and the scan shift, then ran the ECO stage, signed off
+   `bchd_eco1`, ran the same checks and the scan shift on it, compared the GDS layers and ran the patched bench on
+   release 1.2's RTL and netlists, where it must fail. Every step passed, in 101 minutes.
+2. Verdicts of that run: `bchd_engine` SIGNOFF PASS (30 passed), `bchd` SIGNOFF PASS (31 passed), `bchd_eco1`
+   SIGNOFF PASS (32 passed).
+3. `make handoff-eco1` collected the ECO'd top's hand-off views, 16 files, with the withdrawn-macro check clean on
+   each. The engine's views are release 1.2's (`make handoff`).
+4. `signoff run signoff/bchd_eco1.toml --release` on the same build, with its own out folder: SIGNOFF PASS.
+
+Release 1.2 stays buildable from its own commit: a fresh clone checked out at `1457526`, an empty build folder, and
+`make signoff THREADS=8`, then `make handoff`, rebuild it (r14). The same `make signoff` at `c5dea05` or later also
+rebuilds release 1.2's two levels before it runs the ECO, and the `bchd` and `bchd_engine` rows of
+`runs/signoff.csv` stay release 1.2's.
 
 ## Release 1.2
 
