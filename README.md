@@ -200,9 +200,13 @@ top bench with the monitor 705 s). The lane run of `1457526` (release 1.2), besi
 a lower priority than it, passed in 997 s (function checks of the top 756 s, top bench with the monitor 732 s).
 
 A lane run of `c5dea05` (release 1.3), beside the engine's build of a first r15 run that was later lost with its
-machine, and at a lower priority than it, passed in 721 s. The lane with the top bench now also runs the sign-off command's bench checks of `bchd_eco1` on the patched
-copy (175 s after the top bench's 545 s). The mutants of the patched RTL run in `make signoff` only, in the
-`bchd_eco1` sign-off run.
+machine, and at a lower priority than it, passed in 721 s. The lane with the top bench now also runs the sign-off
+command's bench checks of `bchd_eco1` on the patched copy (175 s after the top bench's 545 s). The mutants of the
+patched RTL run in `make signoff` only, in the `bchd_eco1` sign-off run.
+
+A later lane run, of `60b09da` (the release 1.3 record) with nothing else on the machine on the build machine of
+r15, passed in 566 s (function checks of the top 444 s, top bench with the monitor 401 s, then `bchd_eco1`'s checks
+164 s).
 
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
