@@ -13,9 +13,10 @@ set output_ns 3.5
 
 source [file join [file dirname [info script]] bchd_engine.sdc]
 
-# scan_en switches only in shift mode, which gives it 30 ns. The flow times it from the clock edge within one functional
-# cycle instead of the 3.5 ns pin budget, so repair builds its tree for the shift paths without chasing a budget that
-# never applies. func.sdc holds scan_en at 0 and keeps the pin budget.
+# scan_en is 0 in functional use and switches only in scan test, where shift.sdc times it against its 10 ns pin
+# budget at the 40 ns shift period. Place and route sees the functional clock alone, so here scan_en counts from the
+# clock edge within one functional cycle instead of the 3.5 ns pin budget, and repair builds its tree for the scan
+# paths without chasing a budget that never applies. func.sdc holds scan_en at 0 and keeps the pin budget.
 if {![info exists scan_en_held]} {
     set_input_delay {*}$core -max 0.0 [get_ports scan_en]
 }
