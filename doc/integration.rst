@@ -40,9 +40,10 @@ Neighbour         Core reset alone                                        AXI4-L
 Flash interface   ``in_ready`` is low for the whole reset. If the         Nothing changes.
                   interface goes on with the rest of an interrupted
                   frame, the block takes that rest as a frame of its own
-                  and reports one uncorrectable sector for it. A word
-                  can be accepted again in the first cycle after the
-                  reset, and it starts a frame.
+                  and reports one uncorrectable sector for it.
+                  ``in_ready`` rises in the first cycle after the
+                  reset, so a word offered then is accepted, and it
+                  starts a frame.
 Buffer manager    ``out_valid`` is low for the whole reset. A sector in   Sectors whose status is written after the
                   progress stops without ``out_last``, and the sectors    reset begins are flagged ``out_refresh``
                   that were in flight never come.                         against the default threshold.
@@ -55,7 +56,7 @@ AXI4-Lite master  No transfer is accepted, since the counters and the     A tran
 
 The buffer manager must discard any unfinished sector when it sees ``out_first``, because that is the only sign of a
 core reset in mid-sector at the egress. A transfer accepted at the edge at which the AXI4-Lite side enters reset gets
-no response, so a master that is not reset together with that side must not wait for it.
+no response and has no effect, so a master that is not reset together with that side must not wait for it.
 
 Pins
 ----

@@ -97,7 +97,7 @@ words to 133, and a long frame is cut after word 132, with its remaining words a
 ``in_ready`` is low while the core domain is in reset, and at the first word of a frame while no engine offers a free
 slot or 16 sectors are in flight. Otherwise words are accepted at one per cycle, with no pause between frames, since
 the 133-cycle rate leaves none. A sector is in flight from the acceptance of its first word until its last word is
-accepted on the egress, and its reorder slot can take a new first word at most two cycles after that.
+accepted on the egress, and its reorder slot can take a new first word at most four cycles after that.
 
 Egress
 ~~~~~~
@@ -161,6 +161,7 @@ Port                       Dir    Description
 =========================  =====  ==========================================================================
 
 Every output comes straight from an ``axi_clk`` register, except ``bresp`` and ``rresp``, which are tied to OKAY.
+``irq`` is loaded at every ``axi_clk`` edge from ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are at that edge.
 
 The ready outputs are registered, so a transfer is accepted one cycle after the slave first sees it. A write needs
 ``awvalid`` and ``wvalid`` together, and the master may raise them in either order. At an ``axi_clk`` edge at which
@@ -181,9 +182,9 @@ Addresses are byte addresses, and bits 1:0 are ignored. A write takes effect onl
 set. Reads of unmapped addresses return zero, and writes to them or to read-only registers have no effect.
 
 A ready output is high only in a cycle that starts at an open edge, and no part of such a cycle lies in a reset of
-either domain. A response already waiting when a reset of the core domain alone begins is still delivered. A
-transfer accepted at the edge at which the ``axi_clk`` domain enters reset gets no response. Every other accepted
-transfer gets its response, also over a core reset.
+either domain. A response already waiting when a reset of the core domain alone begins is still delivered. A transfer
+accepted at the edge at which the ``axi_clk`` domain enters reset gets no response and has no effect. Every other
+accepted transfer gets its response, also over a core reset.
 
 Registers
 ~~~~~~~~~
@@ -200,18 +201,22 @@ Offset      Name                     Access  Reset       Contents
 0x18+16e    ``UNCORRECTABLE_e``      RO      0           uncorrectable sectors of engine e, 32 bits, wrapping
 ==========  =======================  ======  ==========  ================================================================
 
+Bits outside the fields read as zero, and writes to them are ignored.
+
 ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` belong to the ``axi_clk`` domain and take their reset values in a reset of
 that domain. ``IRQ_STATUS`` and the counters belong to the core domain and are cleared only by a core reset.
 
-The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is
-written into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record,
-``CORRECTED_e`` adds the error count of a correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0
-is set by an uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the
-ingress ends a frame whose length is not 133 words. A malformed frame sets bit 0 as well, when its record arrives.
+The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is written
+into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record, ``CORRECTED_e``
+adds the error count of a correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an
+uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set. For a frame whose length is not 133
+words, bit 2 is set at the core clock edge after the one that accepts the frame's word with ``in_last``. A malformed
+frame sets bit 0 as well, when its record arrives.
 
 Writing 1 to a bit of ``IRQ_STATUS`` clears it. The clear reaches the core domain as a pulse of exactly one core
-cycle. When a bit is set and cleared in the same core cycle, the set wins. A clear has no effect while the
-``axi_clk`` domain is in reset, and a reset of that domain never clears a status bit.
+cycle. The bit is cleared at the first core clock edge after the write is accepted, so a later read returns it cleared
+unless it was set again. When a bit is set and cleared in the same core cycle, the set wins. A clear has no effect
+while the ``axi_clk`` domain is in reset, and a reset of that domain never clears a status bit.
 
 Conflicts at shared resources
 -----------------------------
@@ -245,10 +250,11 @@ flight whose reorder slot equals ``stat_slot``.
 Resets
 ------
 
-Each reset is asynchronous at its pin and is synchronized inside the block, in both assertion and release, to its
-own clock by two flip-flops. Below, edge n after a pin change is the n-th rising edge of the named clock that follows
-the change, for a change away from a clock edge. An event at edge n takes effect just after that edge, so edge n
-itself still works normally.
+Each reset is asynchronous at its pin and is synchronized inside the block, in both assertion and release, to its own
+clock by two flip-flops. A pulse takes effect only if a rising edge of its domain's clock samples the pin low. A
+shorter pulse is ignored. Below, edge n after a pin change is the n-th rising edge of the named clock that follows the
+change, for a change away from a clock edge. An event at edge n takes effect just after that edge, so edge n itself
+still works normally.
 
 The ``axi_clk`` domain enters reset at ``axi_clk`` edge 2 after ``axi_rst_n`` falls and leaves it at edge 2 after the
 pin rises. The core reset runs through three more ``clk`` stages before it reaches any core register, so that the
@@ -289,12 +295,11 @@ or the one after it. After an ``axi_clk`` reset it is ``axi_clk`` edge 3 after t
 reset is asserted.
 
 A reset of the core domain alone discards every sector in flight, clears the counters, ``IRQ_STATUS``, the sequence
-number and the framing, and leaves the AXI4-Lite registers as they were. ``in_ready`` and ``out_valid`` are low
-while the core domain is in reset. The first word accepted afterwards starts a frame. If the neighbour was in
-mid-frame, the rest of that frame becomes a new frame with the same tag and yields one uncorrectable sector,
-unless the interrupted frame was longer than 133 words and its rest happens to be exactly 133 words long.
-``in_ready`` can rise in the first cycle after the core domain leaves reset, and a word offered then is accepted as
-word 0.
+number and the framing, and leaves the AXI4-Lite registers as they were. ``in_ready`` and ``out_valid`` are low while
+the core domain is in reset. The first word accepted afterwards starts a frame. If the neighbour was in mid-frame, the
+rest of that frame becomes a new frame with the same tag and yields one uncorrectable sector, unless the interrupted
+frame was longer than 133 words and its rest happens to be exactly 133 words long. ``in_ready`` rises in the first
+cycle after the core domain leaves reset, so a word offered then is accepted as word 0.
 
 A reset of the ``axi_clk`` domain alone returns ``REFRESH_THRESHOLD`` and ``IRQ_ENABLE`` to their reset values, drops
 any transfer in progress on the AXI4-Lite ports (see AXI4-Lite above), and leaves traffic, counters and
@@ -337,7 +342,7 @@ Port                       Dir    Description
 
 The distributor starts each codeword on one of the engines that offer ``cw_free``: the one with the fewest
 ``cw_full_queued``, then the most ``cw_slots_free``, and among equals the first in a rotation that starts after the
-engine picked last.
+engine picked last. After a core reset the rotation starts at engine 0.
 
 The ``cw_`` interface has no ready. The top starts a codeword on an engine only in a cycle in which it samples that
 engine's ``cw_free`` high, and then sends all 133 words of it, in order, with ``cw_valid`` high. Gaps between words
@@ -414,8 +419,10 @@ sector is taken at edge n, the latency is n cycles. It must be at most 8.
 
 A rate is the ingress interval per sector over a window that starts after the pipeline has filled, with ``in_valid``
 and ``out_ready`` held high, measured as the cycles between the first words of the first and last sectors of the
-window divided by the number of sectors between them. Every cycle with ``in_ready`` low counts. The workload run
-has half of its sectors on the full path, including a run of 32 full-path sectors followed by 32 clean ones, and must
-reach at most 133 cycles per sector. With every sector on the full path the rate times P/8 must be at most 150
-cycles, where P is the Chien width in bits per cycle (``CHIEN_BITS``, 8). The egress interval is reported as well but
-not held to a target, since it depends on where the window ends.
+window divided by the number of sectors between them. Every cycle with ``in_ready`` low counts. The workload run has
+half of its sectors on the full path, including a run of 32 full-path sectors followed by 32 clean ones, and must
+reach at most 133 cycles per sector. The 133-cycle rate holds while no run of full-path sectors is longer than about
+1,770, the length at which an all-full-path stream is expected to first hold the ingress (BCHD design plan, Chien
+width and rates). A longer run is held to the all-full-path rate. With every sector on the full path the rate times
+P/8 must be at most 150 cycles, where P is the Chien width in bits per cycle (``CHIEN_BITS``, 8). The egress interval
+is reported as well but not held to a target, since it depends on where the window ends.

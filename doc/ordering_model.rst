@@ -56,9 +56,13 @@ A slot is complete when its word count is full and its status flag is set. At an
 complete and the egress has room (the words in the macro output, read data and queue, less the one leaving, are fewer
 than two), the egress samples word 0 and the ring entry of the head together and the head advances. The tag, status
 and refresh bit go down the pipeline with every word of the sector, so the read of the next sector's ring entry
-never changes the outputs of words still in the queue. The ``out_`` transfer of the last word frees the slot at that
-edge, and the distributor can fill it from the next cycle. A read sampled at the edge that writes the same address of
-a two-port macro returns undefined data, since the plan states no bypass.
+never changes the outputs of words still in the queue. In the model the ``out_`` transfer of the last word frees the
+slot at that edge, and the distributor can fill it from the next cycle. In the block the egress registers the release
+at the transfer edge, the head advances one cycle after it and the distributor sees the slot free two cycles after it.
+The model leaves out those two register stages. Reusing a slot earlier only adds behaviour for the ordering checks,
+but the model says nothing about when the ingress takes the next first word, which is at most four cycles after the
+transfer (BCHD interface specification, Ingress). A read sampled at the edge that writes the same address of a
+two-port macro returns undefined data, since the plan states no bypass.
 
 Sizes and abstractions
 ----------------------
@@ -171,17 +175,17 @@ These are the choices that the models make and the specification has to state:
 
 1. "Written" in the status order means the edge at which the macro takes the write. A completion flag is set at
    that edge at the earliest, and the ring read of the head is sampled at a later edge (flag at transfer).
-2. The refresh threshold is sampled once per record, at its ``stat_`` transfer, and the same value decides
-   ``IRQ_STATUS`` bit 1 and the refresh bit written into the ring (threshold at write). As written, the
-   specification reads the threshold when the status is written into the ring, which in this pipeline is one edge
-   after the transfer.
+2. The refresh threshold is sampled once per record, at the core clock edge at which the ring's write port takes
+   the record, and the same value decides ``IRQ_STATUS`` bit 1 and the refresh bit written into the ring (threshold
+   at write). In the model the write port takes the record at its ``stat_`` transfer. In the block that edge comes at
+   least three cycles after the transfer, behind three transport stages that the model leaves out.
 3. The neighbour holds ``in_tag`` over a whole frame, so the rest of a frame cut by a core reset leaves with that
    frame's tag (tag as written). As written, the specification ignores ``in_tag`` after the first word.
 4. A status record names only its slot, but the ring is addressed by the sequence number. The record is written to
    the entry of the sequence number in flight whose low four bits equal ``stat_slot``, which is unique because at
    most 16 sectors are in flight. The models do not cover this mapping.
-5. The slot of a sector is freed by the ``out_`` transfer of its last word, and the distributor sees it free from the
-   next cycle.
+5. The slot of a sector is freed by the ``out_`` transfer of its last word. The model's distributor sees it free
+   from the next cycle, and the block's two cycles after it (see Pipeline model).
 6. The tag, status and refresh bit of a sector travel with its words through the egress stages.
 7. The top holds ``dec_ready`` and ``stat_ready`` low while it is in reset, including the two cycles of a core reset
    in which the engines are not yet in reset.

@@ -98,12 +98,13 @@ the same as before.
 The engine bench measures 534 cycles a full-path sector, two more than the Chien search itself (engine run
 ``test=saturate``). Four engines therefore finish one full-path sector per 534/4 = 133.5 cycles, half a cycle slower
 than the ingress word rate of 133 words a sector. With half the sectors on the full path the engines are loaded to
-about half of that, and the difference never shows. With all sectors on the full path it shows only slowly. The half
-cycle a sector piles up in the engines' waiting stages and the reorder buffer, and an all-full-path stream is expected
-to stall the ingress for the first time at about its 1,770th sector (the bench sees it at the 2,256th). A shorter run reads 133.000 at the ingress,
-although its egress interval already shows 133.5, so the all-full-path rate is measured in a run that goes on well
-past that point, with its window after it. In steady state it is 133.5 cycles a sector at P = 8, against a target of
-150 x 8/P = 150.
+about half of that, and the difference does not show while no run of full-path sectors is longer than about 1,770
+(below). A longer run is held to the all-full-path rate, even with as many clean sectors after it. With all sectors on
+the full path it shows only slowly. The half cycle a sector piles up in the engines' waiting stages and the reorder
+buffer, and an all-full-path stream is expected to stall the ingress for the first time at about its 1,770th sector
+(the bench sees it at the 2,256th). A shorter run reads 133.000 at the ingress, although its egress interval already
+shows 133.5, so the all-full-path rate is measured in a run that goes on well past that point, with its window after
+it. In steady state it is 133.5 cycles a sector at P = 8, against a target of 150 x 8/P = 150.
 
 The width itself is set by the workload's run of 32 full-path sectors, which must keep pace on its own. Each engine
 gets 8 of the run, one every 4 x 133 = 532 cycles. The first of them needs 133 cycles to arrive, 4 for the input

@@ -47,9 +47,9 @@
 +A frame that is not 133 words long yields one sector with ``out_uncorrectable`` set and an error count of 15 (see
 +Ingress), whatever its words, and the refresh rule treats it as any uncorrectable sector: in release 1.2 it sets
 +``out_refresh`` at every threshold but zero, and from release 1.3 it never does. In both releases it sets
-+``IRQ_STATUS`` bit 2 when the ingress ends the frame, sets bit 0 when its record is written into the ring and counts
-+in ``UNCORRECTABLE_e`` of its engine. A frame of exactly 133 words is a codeword, also when it is the rest of a frame
-+cut by a core reset (see Resets), and follows the rule of its decoding outcome.
++``IRQ_STATUS`` bit 2 one core cycle after the ingress accepts its word with ``in_last``, sets bit 0 when its record is
++written into the ring and counts in ``UNCORRECTABLE_e`` of its engine. A frame of exactly 133 words is a codeword,
++also when it is the rest of a frame cut by a core reset (see Resets), and follows the rule of its decoding outcome.
 +
 +The decision is made once per sector, when its status record reaches the ring. The threshold is sampled at the core
 +clock edge at which the ring's write port takes the record, one cycle before the status write (see Status order
@@ -62,7 +62,7 @@
  
  A buffer manager must discard any unfinished sector when it sees ``out_first``, which is the only sign at the egress
  of a core reset in mid-sector. The remaining words of the unfinished sector never come, and the next sector starts
-@@ -192,7 +230,8 @@
+@@ -193,7 +231,8 @@
  Offset      Name                     Access  Reset       Contents
  ==========  =======================  ======  ==========  ================================================================
  0x00        ``ID``                   RO      0x42434844  identification, "BCHD" in ASCII
@@ -72,18 +72,20 @@
  0x08        ``IRQ_ENABLE``           RW      0           [2:0] enables of the status bits below
  0x0C        ``IRQ_STATUS``           W1C     0           [0] uncorrectable sector, [1] refresh sector, [2] malformed frame
  0x10+16e    ``SECTORS_e``            RO      0           sectors decoded by engine e (e = 0 to 3), 32 bits, wrapping
-@@ -206,8 +245,12 @@
- The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is
- written into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record,
- ``CORRECTED_e`` adds the error count of a correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0
--is set by an uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set. Bit 2 is set when the
--ingress ends a frame whose length is not 133 words. A malformed frame sets bit 0 as well, when its record arrives.
-+is set by an uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set, from the same decision
-+(see Egress), so a sector leaves the egress with ``out_refresh`` set exactly when its record set bit 1. In release
-+1.2 every uncorrectable record sets bit 1 while the threshold is not zero. From release 1.3 only a correctable record
-+whose error count is at least a threshold other than zero sets bit 1, so no record sets both bit 0 and bit 1. Bit 2
-+is set when the ingress ends a frame whose length is not 133 words. A malformed frame sets bit 0 as well, when its
-+record arrives, and in release 1.2 also bit 1 unless the threshold is zero.
+@@ -209,9 +248,13 @@
+ The counters of engine e and status bits 0 and 1 are updated when the engine's status record for a sector is written
+ into the ring, at least four cycles after its ``stat_`` transfer. ``SECTORS_e`` counts every record, ``CORRECTED_e``
+ adds the error count of a correctable sector and ``UNCORRECTABLE_e`` counts uncorrectable ones. Bit 0 is set by an
+-uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set. For a frame whose length is not 133
+-words, bit 2 is set at the core clock edge after the one that accepts the frame's word with ``in_last``. A malformed
+-frame sets bit 0 as well, when its record arrives.
++uncorrectable record and bit 1 by a record whose ``out_refresh`` will be set, from the same decision (see Egress), so
++a sector leaves the egress with ``out_refresh`` set exactly when its record set bit 1. In release 1.2 every
++uncorrectable record sets bit 1 while the threshold is not zero. From release 1.3 only a correctable record whose
++error count is at least a threshold other than zero sets bit 1, so no record sets both bit 0 and bit 1. For a frame
++whose length is not 133 words, bit 2 is set at the core clock edge after the one that accepts the frame's word with
++``in_last``. A malformed frame sets bit 0 as well, when its record arrives, and in release 1.2 also bit 1 unless the
++threshold is zero.
  
  Writing 1 to a bit of ``IRQ_STATUS`` clears it. The clear reaches the core domain as a pulse of exactly one core
- cycle. When a bit is set and cleared in the same core cycle, the set wins. A clear has no effect while the
+ cycle. The bit is cleared at the first core clock edge after the write is accepted, so a later read returns it cleared
