@@ -31,7 +31,7 @@ flat_log = $(CHECKS_DIR)/flat/$(1)_$(2).log
 # $(1) mode, $(2) slow or fast; a failed run is noted and the others go on
 flat_check = $(call flat_run,$(1),$(2),$(CHECKS_DIR)/flat/$(1)_$(2).txt,$(call flat_top_spef,$(2)),$(call flat_engine_spef,$(2))) \
 	&& grep -q "all passed" $(call flat_log,$(1),$(2)) || echo "$(1) $(2)" >> $(CHECKS_DIR)/flat/failed; \
-	grep -E "^(PASS|FAIL|WARN|INFO clock)" $(call flat_log,$(1),$(2)) | sed "s|^|$(1) $(2): |"; \
+	grep -E "^(PASS|FAIL|WARN|INFO (clock|scan_en))" $(call flat_log,$(1),$(2)) | sed "s|^|$(1) $(2): |"; \
 	tail -1 $(call flat_log,$(1),$(2)) || true
 
 check-flat:

@@ -181,6 +181,33 @@ foreach value [list $setup $hold $setup_tns $hold_tns] {
 result [expr {$setup >= 0}] setup [format "worst slack %.3f ns, TNS %.3f ns" $setup $setup_tns]
 result [expr {$hold >= 0}] hold [format "worst slack %.3f ns, TNS %.3f ns" $hold $hold_tns]
 
+# scan_en around the capture edge, where it switches at the shift period
+if {$mode eq "shift"} {
+  if {![info exists ::test_ns] || ![string is double -strict $::test_ns]} {
+    stop "the shift constraints set no test_ns"
+  }
+  set period [get_property [get_clocks clk] period]
+  set scan_en [dict create]
+  foreach {delay kind} {max setup min hold} {
+    set worst {}
+    foreach end [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq {} || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq {}} {
+      stop "no $kind path from scan_en"
+    }
+    dict set scan_en $kind $worst
+  }
+  lassign [dict get $scan_en setup] setup_slack setup_end
+  lassign [dict get $scan_en hold] hold_slack hold_end
+  say [format "INFO scan_en: setup slack %.3f ns at %s, so the pin must settle %.3f ns before the capture edge" \
+    $setup_slack $setup_end [expr {$period - $::test_ns - $setup_slack}]]
+  say [format "INFO scan_en: hold slack %.3f ns at %s, with the pin changing at the clock edge" $hold_slack $hold_end]
+}
+
 sta::redirect_file_begin $paths_report
 puts "Flat timing of bchd, mode $mode, corner $cell_corner"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -61,16 +61,17 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the block answers every access with OKAY (specification, AXI4-Lite)"
 
-# Resets, each into a two-flop synchronizer of its own clock that synchronizes assertion and release
+# Resets, each into a two-flop synchronizer of its own clock that synchronizes assertion and release. Shift mode
+# leaves scan_en free, so its capture cycle samples the pins through the same first stages.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset pin, asynchronous outside the block, synchronized to clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "AXI4-Lite reset pin, asynchronous outside the block, synchronized to axi_clk"
 
