@@ -181,9 +181,10 @@ against a history register. The pulse is blocked while the ``axi_clk`` domain is
 following the toggle, so a reset of that domain, which returns the toggle to zero, never clears a pending bit.
 
 Full scan and clock gating are used throughout. Clock gates (``sg13g2_slgcp_1``) sit behind the ``clock_gate``
-wrapper, and each unit gates the registers that hold their value most of the time. In ``shift`` mode ``scan_en``
-and ``test_mode`` are 1, both clocks run at 25 MHz, clock gates are open and the synchronized resets are held
-inactive. Chains never mix clock domains. Each engine has two chains and the top has one for each clock, ten in all.
+wrapper, and each unit gates the registers that hold their value most of the time. In scan test ``test_mode`` is 1,
+both clocks run at 25 MHz, clock gates are open and the synchronized resets are held inactive. ``scan_en`` is 1 while
+the chains shift and falls for each capture edge, and the ``shift`` mode times that switching at the shift period.
+Chains never mix clock domains. Each engine has two chains and the top has one for each clock, ten in all.
 
 Floorplan
 ---------

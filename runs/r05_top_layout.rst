@@ -28,8 +28,9 @@ The engine views give 1.414, 0.897 and 0.621 ns at the slow, typical and fast co
 built at the slow corner only, so the engines' arrival at the fast corner relies on the buffers scaling alike.
 
 ``scan_en`` travels 3.5 mm to the far engine and then fans out inside it, which takes more than a functional cycle.
-The flow's constraints give it four ``clk`` cycles (a shift cycle is 40 ns), and the sign-off modes hold it at 0 or
-time it at the shift period.
+The flow's constraints give it four ``clk`` cycles (34.8 ns). In this run, and up to r15, both sign-off modes held it
+constant by case analysis (0 in ``func``, 1 in ``shift``), so its switching was timed in neither. From r16 the
+``shift`` mode leaves it free and times it against its 10 ns pin budget at the 40 ns shift period.
 
 Global route
 ------------
