@@ -202,10 +202,10 @@ The top-level testbench covers the counterexamples with these cases:
    its own tag and error count, and each must leave with its own.
 2. Record last. The egress is idle and waits on the head, whose ``stat_`` record is the last thing to arrive. The
    sector must leave with its own status and error count.
-3. Threshold around a transfer. For a sector whose error count lies between the old and the new threshold, a
-   ``REFRESH_THRESHOLD`` write, and in a second run an AXI4-Lite reset, takes effect in each cycle from two before to
-   two after its ``stat_`` transfer. ``IRQ_STATUS`` bit 1 must be set exactly when that sector leaves with
-   ``out_refresh`` set.
+3. Threshold around the ring write. For a sector that the old and the new threshold decide differently, a
+   ``REFRESH_THRESHOLD`` write, and in a second run an AXI4-Lite reset, takes effect at each of 15 consecutive cycles,
+   a window around the edge at which the ring takes that sector's record. Both outcomes must occur in the window,
+   and ``IRQ_STATUS`` bit 1 must be set exactly when that sector leaves with ``out_refresh`` set.
 4. Core reset in mid-frame. The neighbour goes on with the frame and holds ``in_tag``. The rest of the frame leaves
    as one sector with that tag, ``out_uncorrectable`` set and an error count of 15, ``IRQ_STATUS`` bits 0 and 2 are
    set, and the sectors after it leave in order.
