@@ -107,6 +107,14 @@ so the scan ports have no functional path. ``rst_n`` and ``axi_rst_n`` are async
 block each is constrained to reach the first stage of its synchronizer within 4.0 ns. Until the block is signed off,
 the README lists every budget that it still misses.
 
+In scan test ``test_mode`` is held at 1 throughout. ``scan_en`` is 1 while the chains shift, falls after the last
+shift edge and rises again after the capture edge, and the ``shift`` constraints time both changes in one 40 ns
+cycle with the 10 ns budget above. The far engine's scan flops set the figure, since ``scan_en`` crosses the die to
+them and then fans out inside the engine. In the flat timing of r17 the tester must have ``scan_en`` settled at the
+pin 10.24 ns before the capture edge at the slow corner (3.94 ns at the fast corner), counted from the mean clock
+arrival as every budget is. It may change again at the capture edge itself, since the hold check takes a change right
+at the edge and passes with 0.387 ns to spare at the fast corner.
+
 Pin order
 ---------
 

@@ -15,12 +15,20 @@ ECO and gave SIGNOFF PASS for `bchd_engine`, `bchd` and the ECO'd top `bchd_eco1
 The sign-off command's release run (`--release`) passed on `bchd_eco1` (run r15, `runs/r15_release_1_3.rst`).
 Release 1.2 (`1457526`, run r14) is the same design without the ECO.
 
+The shift mode's constraints at both levels now leave `scan_en` free (commits `a2a3286` and `9058706`), so sign-off
+times its fall before each capture edge and its rise after it at the shift period. Up to r15 both modes held it
+constant and no sign-off run timed it. The layouts did not change. Run r17, one `make signoff THREADS=8` from a clean
+checkout of `9745e4b`, gave SIGNOFF PASS for `bchd_engine` and `bchd` with the new constraints, and the project's
+checks and scan shift passed on both. Its ECO and the sign-off of `bchd_eco1` had not finished when this was
+written, so the ECO'd top has not yet passed a whole sign-off run with them (see Open, and
+`runs/r16_scan_en_timing.rst`).
+
 ## Targets and results
 
-Results are from run r15 (release 1.3), a clean checkout of `c5dea05` built and signed off by
-`make signoff THREADS=8`. The engine and release 1.2's top are rebuilt there with every figure equal to r14's, and
-the top's figures below are those of the ECO'd top `bchd_eco1` where they differ. The ECO's own targets follow the
-main table.
+Results are from run r17, a clean checkout of `9745e4b` built and signed off by `make signoff THREADS=8`, with the
+shift constraints that time `scan_en`. It rebuilt the engine and release 1.2's top with every sign-off figure equal
+to r15's and r14's. Where the ECO'd top `bchd_eco1` differs, its figures are r15's. The ECO's own targets follow the
+main table, from r15.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -31,6 +39,7 @@ main table.
 | Hold slack, every corner | at least 0 | engine +0.037 ns (fast), top +0.015 ns (fast) and +0.089 ns (slow) | sign-off |
 | Slew, load and fanout | Liberty's limits | clean at both levels | sign-off |
 | Flat setup and hold, slow and fast | at least 0 | setup +0.558 ns (slow), hold +0.072 ns (slow) and +0.015 ns (fast), in both modes | `check-flat` |
+| `scan_en` switching in shift mode, 10 ns budget at 40 ns | at least 0 | setup engine +24.767 ns, top flat +19.756 ns (slow), so the pin must settle 10.24 ns before the capture edge; hold flat +0.387 ns (fast) | sign-off, `check-flat` |
 | Engine utilization | 52% | 52.8% with scan flops and spares before repair (52.3% without), 57.3% placed (56.8% without) | `check-final-engine`, sign-off |
 | Channels between engines | at most 40 um | 11.52 um, plain (no cell inside) | `check-final-top` |
 | Engine cells | estimate 17,500 | 15,812 synthesized, 19,781 placed with 450 spares, 19,331 without (110%) | sign-off, `check-cells` |
@@ -71,7 +80,8 @@ committed pin order, and a physical flow that takes both levels from synthesis t
 wires, and spare cell groups in both levels for a fix on metal alone. In r14 (release 1.2), as in r11 and r12, every
 check of the sign-off command passes at both levels, in `make signoff` and in the release run, and so do the
 project's own checks (flat timing, IR drop from the chip's straps, the final floorplan, cell counts, the withdrawn
-macro, the scan shift). `signoff/pending` is empty. The top's merged GDS, engines included, was also run by hand
+macro, the scan shift). r17 repeats that at both levels with the shift constraints that time `scan_en`.
+`signoff/pending` is empty. The top's merged GDS, engines included, was also run by hand
 through a stricter copy of the kit's antenna deck, which credits only a diode on the net, once on r11's layout and
 once on release 1.2's (r14, 15 minutes), and it reported no violation either time. That copy is made from the kit's
 deck at run time and is not part of `make signoff`.
@@ -99,9 +109,16 @@ Open:
   only the new branches would leave fewer masks to remake. The stage does not do that.
 - The top's buffer depth bound rests partly on a timing estimate (see the interface specification's buffer depth
   section), and the deepest fill that a search of top traffic found is four codewords in one engine.
+- `bchd_eco1` has not passed a whole sign-off run with the shift constraints that time `scan_en`. In r16 it failed
+  only the crossings check (the reset pins in shift mode, since mended), the levels check (the engine's verdict) and
+  the record (renewed). On r16's ECO'd top the mended crossings check passed (6 of 6) and the timing checks passed
+  with `scan_en` timed. r17 was in its ECO stage when this was written, and the landing of this commit stopped it.
+- `make handoff` and `make handoff-eco1` were not run again after the shift constraints changed. They copy the
+  committed mode files, so a new collection carries the new `shift.sdc` of each level.
 - `make signoff` takes one and a half to three and a half hours at eight threads (101 minutes in r15, ECO and its
   sign-off included, on the build machine that replaced r14's; 140 in r14, 167 in r12, 202 in r11), most of it in the
-  top's sign-off runs (DRC and mutants).
+  top's sign-off runs (DRC and mutants). In r17 the engine and the top alone took 146 minutes, the top's DRC 50 of
+  them.
 - The top's fast-corner hold slack is +0.015 ns in sign-off and flat timing, into the ring SRAM's data input
   `A_DIN[14]`. The ECO applies its 0.1 ns hold margin only in a repair round, and it runs a round only where setup,
   hold, slew or load misses. The top had none on its extracted wires, so no delay cell went in (r12 had 53).
@@ -206,7 +223,8 @@ patched RTL run in `make signoff` only, in the `bchd_eco1` sign-off run.
 
 A later lane run, of `60b09da` (the release 1.3 record) with nothing else on the machine on the build machine of
 r15, passed in 566 s (function checks of the top 444 s, top bench with the monitor 401 s, then `bchd_eco1`'s checks
-164 s).
+164 s). A lane run of `9745e4b`, beside r17's build and at a lower priority than it, passed in 1,288 s (function
+checks of the top 926 s, top bench with the monitor 887 s, then `bchd_eco1`'s checks 400 s).
 
 The project's own checks, run by `make signoff`, are flat timing across the hierarchy in OpenSTA from the sign-off
 runs' netlists and parasitics (`check-flat`), IR drop with sources only where the chip's TopMetal2 straps cross the
