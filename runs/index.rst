@@ -45,6 +45,7 @@ r16    scan_en timing          bchd         sign-off        +0.710    0         
 r16    scan_en timing          bchd_eco1    sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
 r17    scan_en timing          bchd_engine  sign-off        +0.348    0         +0.037   0         clean  354,706 um2
 r17    scan_en timing          bchd         sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
+r17    scan_en timing          bchd_eco1    sign-off        +0.710    0         +0.015   0         clean  6.37 mm2 die
 =====  ======================  ===========  ==============  ========  ========  =======  ========  =====  ============
 
 Overflow is global placement's density overflow until a global route is run, and then the global route's overflowed
@@ -61,5 +62,4 @@ path's own slack is in the record).
 
 r16 and r17 are the layouts of r15 signed off with shift constraints that time ``scan_en``. r16's sign-off runs
 failed the record check at every level, and the crossings check at the top and on ``bchd_eco1`` (both mended before
-r17, see its record). In r17 both levels passed. Its ECO and the sign-off of ``bchd_eco1`` were still running when
-the record was written, so r17 has no ``bchd_eco1`` row.
+r17, see its record). In r17 all three passed.

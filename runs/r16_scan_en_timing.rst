@@ -69,15 +69,16 @@ engine built to GDS and views              07:22       08:03 (41 min)
 top built to GDS                           08:23       08:58 (35 min)
 ``make signoff-top``                       08:58       09:48 (50 min)       SIGNOFF PASS, 31 passed
 ``make checks``, ``make scan-sim``         09:48       10:01 (13 min)       PASS
-ECO stage, then ``make signoff-eco1``      10:01       not finished         still running when this was written
+ECO stage, then ``make signoff-eco1``      10:01       11:00 (59 min)       SIGNOFF PASS, 32 passed
+checks, scan shift and release 1.2 run     11:00       11:16 (16 min)       PASS, "signoff: all steps passed"
 =========================================  ==========  ===================  ======================================
 
 The engine and top layouts came out with every sign-off figure equal to r15's and r16's, and the record check passed
-at both levels against the renewed csv. The make of the ECO, the sign-off of ``bchd_eco1``, its checks and
-``make eco1-on-release12`` come after the scan shift. Their run of the top's DRC alone takes most of an hour on this
-machine, so they were not finished when this record was committed, and the landing of this work stopped them. The
-ECO'd top therefore has no whole sign-off run with the new constraints yet. r16 and the checks run after it on r16's
-ECO'd top are all there is for it. The top's DRC took 3,032 s of its sign-off run, against about 1,550 s in
+at both levels against the renewed csv. The ECO stage reported the same spare, cut ties, touched
+nets and worst slacks as r15 (``spare_regs_axi_2_mux0`` at 122.4 um, four nets, 56,701 instances unchanged), and
+``bchd_eco1`` passed with crossings, slack and record as above. ``make checks-eco1`` (the same masks changed,
+Metal1 to Metal5 and Via1 to Via4), ``scan-sim-eco1``, ``make eco1-on-release12`` (10 of 16, 12 and 12 runs miss
+``out_refresh`` on release 1.2) and the GDS-layer self-test passed. The make ended 11:16 UTC, 234 minutes. The top's DRC took 3,032 s of its sign-off run, against about 1,550 s in
 r15. The first hour of the build shared the machine with the end of r16 and with a CI lane run at a lower priority,
 so its stage times are longer than r15's.
 
